@@ -520,7 +520,9 @@ recomputed from the first synthesis. The tile routes on M1 to M6.
      - 62
 
 The south and north pins are on M5, the west pins on M4 and the power pins
-on M6.
+on M6. The tile's abstract blocks M1 to M5 over the whole tile and M6 only
+under the tile's own M6 wires and straps, so that the top's routes may
+cross a tile on the M6 tracks that it leaves free, and on M7.
 
 The tile's inputs are driven in one cycle from top registers up to about
 400 um away. The tile's constraints therefore give the outside 600 ps of the

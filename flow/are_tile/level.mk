@@ -5,7 +5,7 @@ are_tile_rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # session
 tile_views = build/are_tile/are_tile.lef $(foreach corner,ss tt ff,build/are_tile/are_tile_$(corner).lib)
 build/are_tile/7_views.hash: build/are_tile/6_final.odb build/are_tile/6_final.spef flow/are_tile/views.tcl \
-    constraints/are_tile_views.sdc flow/openroad.tcl flow/platform.tcl flow/are_tile/config.tcl FORCE
+    flow/lef_obs.tcl constraints/are_tile_views.sdc flow/openroad.tcl flow/platform.tcl flow/are_tile/config.tcl FORCE
 	$(stamp)
 $(tile_views) &: build/are_tile/7_views.hash
 	for corner in SS TT FF; do \

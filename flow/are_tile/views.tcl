@@ -13,6 +13,18 @@ read_spef $out/6_final.spef
 
 set corner_name [string tolower $lib_corner]
 write_timing_model -library_name are_tile_$corner_name $out/are_tile_$corner_name.lib
+# The abstract blocks each of M1 to M5 whole, and on M6 only the tile's own
+# wires and straps, rectangle by rectangle, so that the top may route over
+# the tile on M6 where the tile leaves tracks free.
 if {$lib_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/are_tile.lef
+  source flow/lef_obs.tcl
+  set scratch $out/scratch_views
+  file mkdir $scratch
+  write_abstract_lef -bloat_occupied_layers $scratch/bloated.lef
+  write_abstract_lef $scratch/detailed.lef
+  set m6 [obstruction_lines [read_text $scratch/detailed.lef] M6]
+  if {![llength $m6]} {
+    error "views: the detailed abstract has no M6 obstruction"
+  }
+  write_text $out/are_tile.lef [replace_obstruction [read_text $scratch/bloated.lef] M6 $m6]
 }
