@@ -90,15 +90,15 @@ build/%/5_cts.odb: build/%/5_cts.hash
 	$(call run,$(OPENROAD) -exit -no_init -threads $(THREADS) $(call script,$*,cts),cts)
 
 # global route with repair, antennas and detailed route; the detailed router
-# may take more threads than the other stages (ROUTE_THREADS); a count that
-# differs from THREADS is part of the stage's hash, since the route depends
-# on it
-ROUTE_THREADS ?= $(THREADS)
+# of a level may take more threads than the other stages (LEVEL_ROUTE_THREADS,
+# for example are_top_ROUTE_THREADS=12); a count that differs from THREADS is
+# part of that level's stage hash, since the route depends on it
+route_threads = $(or $($(1)_ROUTE_THREADS),$(THREADS))
 build/%/5_route.hash: build/%/5_cts.odb $$(call script,$$*,route) flow/corners.tcl flow/summary.tcl \
     constraints/$$*_func.sdc $(openroad_common) FORCE
-	$(call stamp,$(if $(filter-out $(THREADS),$(ROUTE_THREADS)),echo "route threads $(ROUTE_THREADS)";))
+	$(call stamp,$(if $(filter-out $(THREADS),$(call route_threads,$*)),echo "route threads $(call route_threads,$*)";))
 build/%/5_route.odb: build/%/5_route.hash
-	$(call run,$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) $(call script,$*,route),route)
+	$(call run,$(OPENROAD) -exit -no_init -threads $(call route_threads,$*) $(call script,$*,route),route)
 
 # fill, the final database, DEF, netlist and parasitics, and the reports
 build/%/6_final.hash: build/%/5_route.odb $$(call script,$$*,final) flow/corners.tcl flow/summary.tcl \
