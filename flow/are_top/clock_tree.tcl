@@ -216,9 +216,10 @@ proc group_arrivals {groups insertion_ps} {
       dict set arrivals $group [tcl::mathfunc::max {*}$times]
     } elseif {$group eq "band"} {
       # The input band's own tree spreads over about 90 ps at SS: its root
-      # is set so that its latest registers come 25 ps after the target,
-      # and its early leaves are delayed afterwards (balance_leaves).
-      dict set arrivals $group [expr {[quantile [sampled_arrivals $sinks] 0.99] - 25.0}]
+      # is set so that its latest registers come 25 ps after the target
+      # less the band's lead ($::band_lead_ps), and its early leaves are
+      # delayed afterwards (balance_leaves).
+      dict set arrivals $group [expr {[quantile [sampled_arrivals $sinks] 0.99] - 25.0 + $::band_lead_ps}]
     } else {
       dict set arrivals $group [sampled_arrival $sinks]
     }

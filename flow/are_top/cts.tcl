@@ -12,6 +12,13 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
+# One tie cell for each constant pin, beside its pin: synthesis leaves one
+# TIEHI for 1,057 pins and one TIELO for 33, spread over the whole die, and
+# their nets crossed every tile in the first routes (runs/top_route.rst).
+repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
+detailed_placement
+
 # The clock distribution of flow/are_top/clock_tree.tcl: a root buffer a
 # group beside the clock port and a tree below each, then delay buffers to
 # one arrival.
@@ -27,6 +34,14 @@ source flow/are_top/bands.tcl
 set clock_buffer_distance 100
 set clock_delay_buffer BUFx2_ASAP7_75t_R
 set clock_delay_ps 17.0
+
+# The input band's registers are balanced this much ahead of the common
+# target. Their inputs have a hold budget of 0 ps against the mean arrival,
+# so every picosecond that they are clocked after the mean is a picosecond
+# of hold buffer on each of 8,192 inputs; in run 19 they lay from -2.8 to
+# +47.7 ps about the mean at SS and from -18.8 to +20.9 ps at FF, against
+# the 30 ps of review finding R15.
+set band_lead_ps 20.0
 
 # the tile's insertion delay at each corner, averaged as the arrivals are
 set insertions {}
@@ -67,7 +82,7 @@ set group_names [dict keys $groups]
 set target [balance_roots $group_names $insertion_ps $clock_delay_buffer $clock_delay_ps]
 balance_branches $target $clock_delay_buffer $clock_delay_ps
 set target [balance_roots $group_names $insertion_ps $clock_delay_buffer $clock_delay_ps]
-balance_leaves band $target $clock_delay_buffer $clock_delay_ps
+balance_leaves band [expr {$target - $band_lead_ps}] $clock_delay_buffer $clock_delay_ps
 balance_tile_pins $target $insertion_ps $clock_delay_buffer $clock_delay_ps
 global_connect
 detailed_placement
@@ -80,9 +95,15 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
-# setup, then hold, at every corner
+# Setup, then hold, at every corner. Hold takes the kit's delay cells, which
+# the dont-use list bars with every *xp* cell: the input ports alone need
+# about 100 ps at SS each (run 19), and with buffers only the repair
+# stopped at the resizer's default limit of 20% more instances (21,606
+# buffers, RSZ-0060).
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+set_dont_use $dont_use
 detailed_placement
 optimize_mirroring
 check_placement -verbose
