@@ -9,6 +9,7 @@ export TILE_LEF ?= build/are_tile/place_views/are_tile.lef
 export TILE_PLACE_LIB_SS ?= build/are_tile/place_views/are_tile_ss.lib
 export TILE_LIB_SS ?= build/are_tile/are_tile_ss.lib
 export TILE_LIB_FF ?= build/are_tile/are_tile_ff.lib
+export TILE_ROUTED_LEF ?= build/are_tile/are_tile.lef
 
 # inputs that the top's own stage scripts read beside the generic ones
 build/are_top/1_synth.hash: flow/synth.tcl rtl/are_tile.v rtl/sim/fakeregfile_128x64.v
@@ -17,6 +18,7 @@ build/are_top/4_place.hash: flow/are_top/views.tcl flow/are_top/bands.tcl flow/a
 build/are_top/5_cts.hash: flow/are_top/views.tcl flow/are_top/scenes.tcl flow/are_top/bands.tcl flow/are_top/clock_tree.tcl \
     $(TILE_LIB_SS) $(TILE_LIB_FF)
 build/are_top/5_route.hash build/are_top/6_final.hash: flow/are_top/views.tcl flow/are_top/scenes.tcl $(TILE_LIB_SS) $(TILE_LIB_FF)
+build/are_top/5_route.hash: $(TILE_ROUTED_LEF) flow/lef_obs.tcl
 build/are_top/6_final_gds.hash: flow/are_top/macros.json build/are_tile/6_final.gds
 
 # The bumps that the power grid stage places are the sign-off's feed points;
@@ -44,3 +46,11 @@ build/are_top/4_place.png: build/are_top/4_place_png.hash flow/are_top/image.tcl
 are_top-check-floorplan: build/are_top/4_place.odb
 	LEVEL=are_top $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 .PHONY: are_top-check-floorplan
+
+# clock arrival at the port registers against the register mean (review
+# finding R15), from the tree stage's database
+build/are_top/reports/5_cts.port_arrival.txt: build/are_top/5_cts.odb flow/are_top/clock_report.tcl flow/are_top/bands.tcl
+	LEVEL=are_top THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/are_top/clock_report.tcl 2>&1 \
+	  | tee build/are_top/logs/clock_report.log
+are_top-clock-report: build/are_top/reports/5_cts.port_arrival.txt
+.PHONY: are_top-clock-report

@@ -18,22 +18,25 @@ set block [ord::get_db_block]
 # M6 as a block on M7 as well: with the tile's abstract, M7 over the tiles
 # had no capacity, and 4,876 nets crossed the tiles on M2 to M6 instead
 # (runs/top_route.rst). For the route, the tiles take a copy of their
-# abstract without the M6 obstruction, and the top draws that obstruction
-# as a routing blockage over each tile, which blocks M6 alone. The tiles
-# get their own abstract back after the detailed route.
+# abstract without the M6 obstruction, and the top draws the M6 obstruction
+# of the routed tile's abstract, the tile's own wires and straps rectangle
+# by rectangle, as routing blockages over each tile; these block M6 alone,
+# and leave the top the M6 tracks that the tile does not use. After the
+# detailed route the tiles take the routed tile's abstract, which carries
+# the same M6 obstruction, so that the database holds the view that the
+# tile is signed off with.
+source flow/lef_obs.tcl
+set routed_lef $::env(TILE_ROUTED_LEF)
 set routing_abstract $out/scratch/are_tile_route.lef
 file mkdir [file dirname $routing_abstract]
-set handle [open $tile_lef]
-set text [read $handle]
-close $handle
-set text [string map [list "MACRO $tile_master" "MACRO ${tile_master}_route" "END $tile_master" "END ${tile_master}_route"] $text]
-if {![regsub {(\n  OBS\n(?:(?!  END)[^\n]*\n)*?)    LAYER M6 ;\n(\s+RECT[^\n]*\n)+} $text {\1} text]} {
-  error "route: no M6 obstruction in $tile_lef"
-}
-set handle [open $routing_abstract w]
-puts -nonewline $handle $text
-close $handle
+set text [string map [list "MACRO $tile_master" "MACRO ${tile_master}_route" "END $tile_master" "END ${tile_master}_route"] \
+  [read_text $tile_lef]]
+write_text $routing_abstract [replace_obstruction $text M6 {}]
 read_lef $routing_abstract
+set m6_rects [obstruction_rects [read_text $routed_lef] M6]
+if {![llength $m6_rects]} {
+  error "route: no M6 rectangle in $routed_lef"
+}
 # the timer checks that a swapped master times alike, so the routing
 # abstract takes a copy of the tile's timing view under its own name
 set routing_view $out/scratch/are_tile_route.lib
@@ -51,7 +54,10 @@ read_liberty $routing_view
 set routing_master [[ord::get_db] findMaster ${tile_master}_route]
 set tile_master_db [[ord::get_db] findMaster $tile_master]
 set m6 [[[ord::get_db] getTech] findLayer M6]
+
+set dbu [$block getDbUnitsPerMicron]
 set tile_blockages {}
+set tiles 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $tile_master_db} {
     continue
@@ -59,10 +65,26 @@ foreach inst [$block getInsts] {
   if {![$inst swapMaster $routing_master]} {
     error "route: [$inst getName] takes no routing abstract"
   }
+  incr tiles
   set box [$inst getBBox]
-  lappend tile_blockages [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set xl [$box xMin]
+  set yl [$box yMin]
+  set xh [$box xMax]
+  set yh [$box yMax]
+  set orient [$inst getOrient]
+  foreach rect $m6_rects {
+    lassign [lmap value $rect {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    switch $orient {
+      R0 {set box [list [expr {$xl + $x0}] [expr {$yl + $y0}] [expr {$xl + $x1}] [expr {$yl + $y1}]]}
+      MY {set box [list [expr {$xh - $x1}] [expr {$yl + $y0}] [expr {$xh - $x0}] [expr {$yl + $y1}]]}
+      MX {set box [list [expr {$xl + $x0}] [expr {$yh - $y1}] [expr {$xl + $x1}] [expr {$yh - $y0}]]}
+      R180 {set box [list [expr {$xh - $x1}] [expr {$yh - $y1}] [expr {$xh - $x0}] [expr {$yh - $y0}]]}
+      default {error "route: [$inst getName] has the orientation $orient"}
+    }
+    lappend tile_blockages [odb::dbObstruction_create $block $m6 {*}$box]
+  }
 }
-puts "route: [llength $tile_blockages] tiles on their routing abstract, M6 blocked over each"
+puts "route: $tiles tiles on their routing abstract, [llength $m6_rects] M6 rectangles of the routed tile's abstract over each"
 
 # Global route. The tiles' abstracts cover their pins on the pin layer, so
 # every tile pin counts as overflow in its cell; the route is let through
@@ -82,14 +104,29 @@ write_guides $out/5_route.guide
 # The kit has no antenna rules, so the check runs for the record only.
 check_antennas -report_file $reports/5_global_route.antenna.txt
 
-# detailed route
-detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1 -droute_end_iter 3
+# Detailed route, two passes. The first pass alone takes about 70 minutes
+# at eight threads on this global route (scratch run on the placed top of
+# run 14: 131,697 violations at 40% of it); the route is taken to GDS and
+# sign-off with what two passes leave, and the violations are listed.
+detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1 -droute_end_iter 1
 check_antennas -report_file $reports/5_route.antenna.txt
 
-# the tiles' own abstract back, and the blockages off
+# the routed tile's abstract, read into a library of its own beside the
+# placed tile's, and the blockages off
+set libs_before [[ord::get_db] getLibs]
+read_lef $routed_lef
+set routed_master ""
+foreach lib [[ord::get_db] getLibs] {
+  if {$lib ni $libs_before} {
+    set routed_master [$lib findMaster $tile_master]
+  }
+}
+if {$routed_master eq "" || $routed_master eq "NULL"} {
+  error "route: no $tile_master in $routed_lef"
+}
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $routing_master && ![$inst swapMaster $tile_master_db]} {
-    error "route: [$inst getName] takes its abstract back"
+  if {[$inst getMaster] eq $routing_master && ![$inst swapMaster $routed_master]} {
+    error "route: [$inst getName] takes no routed abstract"
   }
 }
 foreach blockage $tile_blockages {
