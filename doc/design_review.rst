@@ -166,11 +166,12 @@ are not built yet are marked so.
      - Low-skew spines in the input and west bands, trunk balanced with the
        tile's measured insertion delay.
      - clock arrival at the port registers against the mean after the
-       clock tree, at SS and FF (runs/top_clock_tree.rst, run 19: the
-       west band within -29.4 to -0.1 ps at SS and -5.0 to +8.6 ps at FF,
-       met; the input band from -18.8 to +20.9 ps at FF, met, and from
-       -2.8 to +47.7 ps at SS, 526 of 8,497 registers beyond 30 ps, not
-       met; read before repair, not yet on a routed top)
+       clock tree, at SS and FF (``make are_top-clock-report``,
+       runs/top_clock_tree.rst, run 20 after repair: the west band within
+       -27.4 to +1.7 ps at SS and -4.1 to +9.6 ps at FF, met; the input
+       band from -20.0 to +18.4 ps at FF, met, and from -6.6 to +46.5 ps
+       at SS, 397 of 8,497 registers beyond 30 ps, not met; on placement
+       parasitics, not yet on a routed top)
    * - R16
      - A core reset while the consumer holds unread results returns the
        engine's result credits to 16, and the next 16 results overrun the

@@ -239,3 +239,90 @@ give back: up to about 85 ps of hold pessimism on every path between
 groups. The plan's trunk runs up the spine before it branches; the groups
 need that common trunk, and the rest's tree a better reach to the west
 edge, before hold repair can finish.
+
+Run 20: the input band ahead, tie cells split, hold repair with delay cells
+--------------------------------------------------------------------------
+
+Read from run 19's tree before this run (scratch analysis of its
+``5_cts_tree.odb``, SS and FF loaded): of 13,384 hold endpoints, 8,192 are
+the D pins of the input band's port registers (``ctb_data`` and
+``input_data``, median -104.6 ps), 3,487 the tiles' ``ctb_data`` pins
+(median -41.3 ps), 209 scan inputs. A port's hold budget is 0 ps against
+the mean arrival, so a port register clocked at the mean needs the 5%
+derate of its whole insertion (about 42 ps at SS), the 8 ps uncertainty and
+any lateness of its own in delay; at +47 ps that is about 100 ps on each of
+8,192 inputs, which the repair with buffers alone could not give within
+its default limit of 20% more instances.
+
+The stage (``make build/are_top/5_cts.odb``, run 12's placement, the
+routed tile's views, 4 threads) then ran with three changes: a tie cell
+for each constant pin beside that pin (``repair_tie_fanout``: 1,056 TIEHI
+and 32 TIELO), the input band's leaves balanced to 20 ps before the target,
+and hold repair with the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (the
+dont-use list bars every ``*xp*`` cell) and up to 50% more instances.
+
+The root balance held the target at 656.6 ps, the input band's leaf balance
+delayed 248 of its 396 leaves in the first pass, and the tile pins came
+within 32.1 ps of their target. Clock arrival at the port registers after
+repair, against the mean of all 16,574 registers
+(``build/are_top/reports/5_cts.port_arrival.txt``, from
+``flow/are_top/clock_report.tcl`` on the stage's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - register mean (ps)
+     - input band (ps)
+     - west band (ps)
+   * - SS
+     - 841.6 (744.5 to 1,130.7)
+     - -6.6 to +46.5, 397 of 8,497 beyond 30
+     - -27.4 to +1.7, none beyond 30
+   * - FF
+     - 467.3 (431.1 to 716.9)
+     - -20.0 to +18.4, none beyond 30
+     - -4.1 to +9.6, none beyond 30
+
+The stage's own report of the same figures counts only 28 of the input
+band's registers, since it traces the ports through buffers and inverters
+and the repair had put delay cells between them; the separate report
+passes those too. The lead moved the input band by about 4 ps rather than
+20: its latest leaves, not its root, set the band's upper end, and a leaf
+can only be delayed.
+
+Repair:
+
+.. code-block:: text
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+        0*    |       0 |       0 |        0 |      0 |     0 |    +0.0% | -267.586 |   -81946.6 |   -43500.7 |    508
+      final   |     171 |    1261 |      163 |      3 |     0 |    -0.0% | -131.918 |   -75821.2 |   -11151.2 |    350
+    [INFO RSZ-0046] Found 13784 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -318.916 | -858373.000 | g_tile[0].u_rsd_mem.write_addr[2]_reg/SI
+    final |     838 |   22078 |            0 |    +1.2% | -133.173 | -92057.562 | g_tile[9].u_rsd_mem.write_addr[2]_reg/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The stage wrote its database (``build/are_top/5_cts.summary``): setup
+-129.9 ps WNS and -11,167 ps TNS at SS, +155.8 ps at FF; hold -91.3 ps
+(TNS -6,337 ps) at SS and -132.7 ps (TNS -83,509 ps) at FF; 107,448 cells
+of the top's own, 181,338 um2, 37.5% of the core, 65.0% RVT and 35.0% LVT.
+
+The worst hold paths left all end at the residual memories' write-address
+and read-pending registers beside the memories, which the rest's tree
+reaches last: at FF the path above starts at a read-data register of the
+gated memory tree, clocked at 438 ps, and ends at
+``g_tile[9].u_rsd_mem.write_addr[2]_reg``, clocked at 670 ps through two
+wire repeaters of the clock net (110 and 145 um of wire) and a leaf of
+104 ps (``build/are_top/reports/5_cts.hold.txt``). Those registers sit in
+the memory columns beside the macros' clock pins; a group of their own
+with the macros, rather than the rest's tree, is the next change to the
+tree. The six roots were also not left beside the clock port: in the
+stage's database they stand up to 750 um of Manhattan distance from the
+port at (425, 0) um (the rest's root at (395, 240), the west band's at
+(3, 330)), and the port's net reaches them through five wire repeaters, so
+that each group's tree starts up to 130 ps down a path of its own. A
+scratch rerun of the stage that prints the roots' places shows the tree
+builder moving them: all six stand at (425.1, 2.2) um when the tree
+builder starts and near their groups' sinks when it ends, before the
+detailed placement.

@@ -183,3 +183,85 @@ tiles and 4.1 mm of guide left below M6 inside them (572 nets, mostly M5
 at the tiles' edges). That is an upper bound, since the tile's own M6
 straps would stay blocked, but it shows that east-west tracks over the
 tiles, not the channels, decide the top's route.
+
+M6 over the tiles where the tile leaves it free (run 21)
+--------------------------------------------------------
+
+The tile routes up to M6, and its routed database holds 18.0 mm of M6
+signal wire beside its M6 straps. An abstract written without
+``-bloat_occupied_layers`` merges these into 148 rectangles on M6, 41% of
+the tile's area with the straps. Scratch global routes of the placed top of
+run 14 (its tree database), without rip-up rounds, four threads, each about
+a minute of routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles' M6 as seen by the global router
+     - total overflow
+     - M6
+     - M7
+   * - blocked whole by a top-level blockage (run 18)
+     - 201,759
+     - 48,030
+     - 8,019
+   * - the 148 rectangles as the tile abstract's own obstruction
+     - 382,029
+     - 51,972
+     - 254,280
+   * - the 148 rectangles as top-level blockages
+     - 114,762
+     - 50,755
+     - 8,142
+   * - same, with a tie cell beside each constant pin
+     - 115,051
+     - 51,211
+     - 8,583
+   * - free but for the tile's straps, with the tie cells (an upper bound)
+     - 90,788
+     - 30,427
+     - 8,245
+
+As an obstruction of the tile's own abstract the rectangles took M7 away
+above them as well, so they are drawn as the top's blockages. Split tie
+fan-out changes little at global route. A scratch detailed route of the
+third case (eight threads, one pass asked) reached 44,327 violations at 10%
+of its first pass after 12 minutes and 142,453 at 50% after 44 minutes, at
+24 GB, against 197,092 at 10% after 34 minutes in run 18; it was stopped
+when the clock tree stage of run 20 was done.
+
+From this pass on, the tile's abstract (``build/are_tile/are_tile.lef``,
+``flow/are_tile/views.tcl``) blocks M1 to M5 whole and M6 only with those
+148 rectangles, and the route stage draws them over each tile as
+blockages; after the detailed route the tiles take that abstract, so that
+the database holds the view that sign-off reads.
+
+The overflow left lies mostly in the south-west quarter, over tiles 1 and
+6 and the spine's west edge (x 150 to 300 um, y 0 to 150 um) on every
+layer, and over the rows on M6 (heat maps of the scratch route, gcells over
+100%: M6 22,800 inside the tiles, 3,504 outside; M4 2,706 and 4,326; M2
+726 and 3,368; M7 1,696 and 1,116).
+
+Run 21 is the route stage as committed on run 20's tree database, with 12
+threads for the detailed router (``make build/are_top/5_route.odb
+THREADS=4 are_top_ROUTE_THREADS=12``). Global route, no rip-up rounds::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             5406041       1504002           27.82%            23 /  1 / 19642
+    M3             6831068       1915710           28.04%             0 / 13 / 6623
+    M4             5346994        663114           12.40%            19 /  1 / 22477
+    M5             5151328        532369           10.33%             0 / 18 / 9777
+    M6             4531929        403947            8.91%            12 /  0 / 48303
+    M7             6315679        801808           12.70%             1 / 13 / 9199
+    Total         33583039       5820950           17.33%            55 / 46 / 116021
+
+The tile on M2 to M5
+~~~~~~~~~~~~~~~~~~~~
+
+A scratch global route of the tile's tree database (``build/are_tile/
+5_cts.odb``) on M2 to M5 alone, with the stage's adjustment of 0.25,
+left no overflow: M2 54.6%, M3 47.1%, M4 33.7%, M5 9.7% used (against
+49.9%, 41.7%, 28.5%, 7.0% and M6 15.3% with M6 in, run 7), 308,776 um of
+guide. The tile can thus leave M6 to its straps and the top; its detailed
+route on M2 to M5 has not run, and would change the tile's views and so
+rerun the top from its clock tree stage.

@@ -28,9 +28,10 @@ north-east quarter notched out.
 | SLVT share, every level | at most 28% | tile 0%, top 0% after synthesis and placement | runs/ runs 3 and 10, `make vt-census-are_tile vt-census-are_top` |
 | tile clock tree, SS | insertion recorded, registers within the port skew bound | 408.5 ps mean insertion (385.9 to 425.3 ps) after the delay-buffer balance; WNS -22.0 ps after the tree | runs/tile_first_route.rst |
 | tile global route | no overflow | 0 overflow, 30.0% of M2 to M6 used; WNS -31.2 ps, hold +3.0 ps at FF | runs/tile_first_route.rst |
-| top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 19 (tree read before repair): west band -29.4 to -0.1 ps at SS, -5.0 to +8.6 ps at FF, met; input band -18.8 to +20.9 ps at FF, met, -2.8 to +47.7 ps at SS with 526 of 8,497 beyond 30 ps, not met; register mean 848.8 ps at SS (run 14's one tree: 1,280.6 ps, spread over 500 ps); repair: setup -131.9 ps, hold stopped at -252.7 ps after 21,606 buffers | runs/top_clock_tree.rst |
-| top global route | no overflow | 201,759 without rip-up in run 18, on the tiles' routing abstract (724,729 in run 15, with M7 over the tiles blocked): not met | runs/top_route.rst |
-| top detailed route | no router violations | not reached: the first pass stood at 367,109 (run 15) and 197,092 (run 18) violations after 10% of its work and was stopped | runs/top_route.rst |
+| top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 20 (after repair): west band -27.4 to +1.7 ps at SS, -4.1 to +9.6 ps at FF, met; input band -20.0 to +18.4 ps at FF, met, -6.6 to +46.5 ps at SS with 397 of 8,497 beyond 30 ps, not met; register mean 841.6 ps at SS, 467.3 ps at FF | runs/top_clock_tree.rst, `make are_top-clock-report` |
+| top after the clock tree, SS and FF | setup and hold met | run 20: setup -129.9 ps (TNS -11,167 ps) at SS, +155.8 ps at FF; hold -91.3 ps at SS and -132.7 ps at FF (TNS -83,509 ps) after 22,078 hold cells (from -318.9 ps, TNS -858 ns); 107,448 cells, 65.0% RVT, 35.0% LVT | build/are_top/5_cts.summary, runs/top_clock_tree.rst |
+| top global route | no overflow | 116,021 without rip-up in run 21, the tiles' M6 blocked only under their own M6 wires and straps (201,759 in run 18 with M6 over the tiles blocked, 724,729 in run 15 with M7 blocked too): not met | runs/top_route.rst |
+| top detailed route | no router violations | run 21, two passes asked: 143,808 violations at 50% of the first pass after 78 minutes (197,092 at 10% in run 18, stopped) | runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.56% of lines, 97.86% of branches | `signoff run signoff/are_top.toml --only coverage` |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile 0.29% VDD, 0.35% VSS (check ir passes); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
