@@ -169,7 +169,8 @@ Hand-off views
 --------------
 
 The views are written for both levels from the databases after the
-recovery ECO.
+recovery ECO. ``make handoff`` collects them in ``build/handoff/LEVEL/``;
+until that ECO has run, it collects them from the routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -180,14 +181,15 @@ recovery ECO.
      - layout of ``are_tile`` and ``are_top``
    * - LEF
      - abstract with outline, pins and supply pins (M6 for the tile, M9 for
-       the top)
+       the top); the tile's blocks M1 to M5 whole and M6 only under its own
+       wires and straps, so that the top routes over it on M6 and M7
    * - Liberty
      - timing model extracted from the routed database, one file for each
        corner, no power
    * - netlist
      - Verilog after the ECO
    * - SPEF
-     - parasitics, one file for each corner
+     - parasitics, one file from the kit's one set of extraction rules
    * - SDC
      - constraints, one file for each mode (``func``, ``shift``)
 

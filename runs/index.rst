@@ -209,3 +209,23 @@ the stage that measures them.
      - not run
      - not recorded
      - :doc:`top_clock_tree`
+   * - 20
+     - are_top
+     - clock tree stage: tie cells split, input band 20 ps ahead, hold repair with delay cells (22,078)
+     - -129.9
+     - -11,167
+     - -91.3 SS, -132.7 FF
+     - not run
+     - not run
+     - 181,338 (top's own cells)
+     - :doc:`top_clock_tree`
+   * - 21
+     - are_top
+     - route stage on run 20, tiles' M6 blocked under their own wires only; first detailed pass done, second running at this record
+     - not recorded
+     - not recorded
+     - not repaired
+     - 116,021
+     - 255,814 violations after the first pass
+     - not recorded
+     - :doc:`top_route`

@@ -265,3 +265,38 @@ left no overflow: M2 54.6%, M3 47.1%, M4 33.7%, M5 9.7% used (against
 guide. The tile can thus leave M6 to its straps and the top; its detailed
 route on M2 to M5 has not run, and would change the tile's views and so
 rerun the top from its clock tree stage.
+
+Run 21, detailed route
+~~~~~~~~~~~~~~~~~~~~~~
+
+Pin access took about 40 minutes. The first pass then took 2 h 59 min at
+12 threads (11 h 34 min of CPU: the busy regions' workers ran on about
+four cores at a time), peaked at 31 GB, and ended with 255,814
+violations, 3,344 mm of wire and 1,209,462 vias::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      0     19      0     98      0     66      0      0
+    CutSpcTbl            0      0      0      0   2922      0   6760      0   8170      0  16865      0
+    EOL                  0   1162      0   1067      0    913      0    420      0    883      0    345
+    Metal Spacing       35   1216      0   1970      0   1459      0   1288      0   5315      0   1050
+    Recheck             24   2731      0   2077      0   1476      0   1227      0    797      0    149
+    Short                0  14043    350   6329    181   9163    598  10493   1448  27251   7434  22413
+    eolKeepOut           0   6067      0   4841      0   8917      0  19065      0  32350      0  24367
+
+M6 and M7 hold 41% of them (shorts and end-of-line keep-outs over the
+tiles, where the global route had its overflow). The second pass was
+running when this record was written (222,367 violations at 20% of it);
+the stage writes its database only after it, so the top had no routed database, GDS or sign-off run at that
+point.
+
+Clock tree variant (scratch)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the route ran, a scratch copy of the tree stage put the memory
+wrappers' registers and read gates (``*.u_rsd_mem.*``) in the memories'
+group instead of the rest's tree. From the same placement: setup -68.9 ps
+(TNS -2,167 ps) at SS against -129.9 ps (-11,167 ps) in run 20, hold
+-147.9 ps at SS and -155.1 ps at FF (TNS -77,743 ps) against -91.3 and
+-132.7 ps (-83,509 ps); the worst hold path moved to a tile's reset
+register's scan input. The memories' group then arrived latest and carried
+the target from 657.4 to 682.6 ps. It is not in the stage script.

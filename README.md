@@ -31,7 +31,7 @@ north-east quarter notched out.
 | top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 20 (after repair): west band -27.4 to +1.7 ps at SS, -4.1 to +9.6 ps at FF, met; input band -20.0 to +18.4 ps at FF, met, -6.6 to +46.5 ps at SS with 397 of 8,497 beyond 30 ps, not met; register mean 841.6 ps at SS, 467.3 ps at FF | runs/top_clock_tree.rst, `make are_top-clock-report` |
 | top after the clock tree, SS and FF | setup and hold met | run 20: setup -129.9 ps (TNS -11,167 ps) at SS, +155.8 ps at FF; hold -91.3 ps at SS and -132.7 ps at FF (TNS -83,509 ps) after 22,078 hold cells (from -318.9 ps, TNS -858 ns); 107,448 cells, 65.0% RVT, 35.0% LVT | build/are_top/5_cts.summary, runs/top_clock_tree.rst |
 | top global route | no overflow | 116,021 without rip-up in run 21, the tiles' M6 blocked only under their own M6 wires and straps (201,759 in run 18 with M6 over the tiles blocked, 724,729 in run 15 with M7 blocked too): not met | runs/top_route.rst |
-| top detailed route | no router violations | run 21, two passes asked: 143,808 violations at 50% of the first pass after 78 minutes (197,092 at 10% in run 18, stopped) | runs/top_route.rst |
+| top detailed route | no router violations | run 21: 255,814 violations after the first pass (2 h 59 min at 12 threads), the second pass not finished when this table was written (run 18: 197,092 at 10% of the first pass, stopped) | runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.56% of lines, 97.86% of branches | `signoff run signoff/are_top.toml --only coverage` |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile 0.29% VDD, 0.35% VSS (check ir passes); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
@@ -63,14 +63,21 @@ crossings, grid, IR, power and clocks; signoff/pending lists its five open
 misses and runs/signoff.csv holds its figures. The top's clock
 distribution now has a root and a tree for each group of sinks
 (`flow/are_top/clock_tree.tcl`): the west band's port registers lie within
-the 30 ps bound at SS and FF, the input band's not yet at SS, and hold repair runs out of buffers, since the groups share no clock path below the port (runs/top_clock_tree.rst).
-The top is not routed: the global router took the tile abstract's M6
-obstruction as a block on M7, which the route stage now works round with
-a routing abstract and an M6 blockage of the top's own, but horizontal
-routes still cross the tiles, where no horizontal layer is free, and the
-detailed router's first pass was stopped at about 200,000 violations after
-10% of its work (runs/top_route.rst). So the top has no GDS and no sign-off
-run. Flat timing across the hierarchy has a script (`make flat-timing`)
+the 30 ps bound at SS and FF, the input band's not yet at SS
+(runs/top_clock_tree.rst). Run 20 repairs hold with the kit's
+delay cells to -91.3 ps at SS and -132.7 ps at FF (from -318.9 ps), the
+rest left at the memory wrappers' registers, which the rest's tree reaches
+last. The tile's abstract now blocks M6 only under the tile's own M6 wires
+and straps, and the top's route draws those as blockages, so that its
+routes cross the tiles on M6 and M7: global overflow 116,021 (run 21,
+against 201,759 in run 18), and the detailed router's first pass completed
+with 255,814 violations, most on M6 and M7 over the tiles; its second pass
+was still running when this was written (runs/top_route.rst). So the
+top has no routed database, GDS or sign-off run yet. `make handoff`
+collects the hand-off views of both levels; it has run for the tile only.
+`flow/are_top/clock_report.tcl` repeats the port-arrival report at the end
+of `flow/are_top/cts.tcl` (with the delay cells passed), and replaces it at
+the tree stage's next change. Flat timing across the hierarchy has a script (`make flat-timing`)
 that has run on placed stand-ins only. The recovery ECO and the leakage
 report are not run. The design is not signed off, and RTL freeze is not
 declared.
@@ -93,6 +100,8 @@ what the flow builds.
 | `make LEVEL-cts`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | a level up to one stage |
 | `make checks` | the project's own checks |
 | `make flat-timing` | the routed top timed with every tile as its own netlist and parasitics |
+| `make are_top-clock-report` | clock arrival at the top's port registers against the register mean |
+| `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of both levels in build/handoff/ |
 | `signoff run signoff/are_tile.toml` | the whole sign-off of a level |
 | `python3 model/gen_cases.py` | rewrites the replay vectors in tests/cases/ |
 
