@@ -182,7 +182,7 @@ until that ECO has run, it collects them from the routed databases.
    * - LEF
      - abstract with outline, pins and supply pins (M6 for the tile, M9 for
        the top); the tile's blocks M1 to M5 whole and M6 only under its own
-       wires and straps, so that the top routes over it on M6 and M7
+       straps, so that the top routes over it on M6 and M7
    * - Liberty
      - timing model extracted from the routed database, one file for each
        corner, no power

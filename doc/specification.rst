@@ -498,7 +498,9 @@ Tile
 
 The tile's core is 3:2 at 58% starting utilisation. A cell area of
 4,750 um2 at 58% needs 8,190 um2, which is 111 x 74 um at 3:2. The size is
-recomputed from the first synthesis. The tile routes on M1 to M6.
+recomputed from the first synthesis. The tile's signals and clock route on
+M2 to M5 (M1 holds cell pins and rails), and its M6 holds only the supply
+straps and pins.
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +523,9 @@ recomputed from the first synthesis. The tile routes on M1 to M6.
 
 The south and north pins are on M5, the west pins on M4 and the power pins
 on M6. The tile's abstract blocks M1 to M5 over the whole tile and M6 only
-under the tile's own M6 wires and straps, so that the top's routes may
-cross a tile on the M6 tracks that it leaves free, and on M7.
+under the tile's own M6 straps, so that the top's routes may cross a tile
+east to west on the M6 tracks between the straps, and north to south on
+M7.
 
 The tile's inputs are driven in one cycle from top registers up to about
 400 um away. The tile's constraints therefore give the outside 600 ps of the

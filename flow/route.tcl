@@ -53,6 +53,6 @@ if {[check_antennas -report_file $reports/5_global_route.antenna.txt] > 0} {
 }
 
 # detailed route
-detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
+detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1 -droute_end_iter $droute_end_iter
 check_antennas -report_file $reports/5_route.antenna.txt
 write_db $out/5_route.odb

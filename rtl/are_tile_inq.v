@@ -12,23 +12,29 @@ module are_tile_inq #(
 
   localparam WIDTH = 16 * LANES;
 
-  // one-hot pointers, a write pointer per port and one read pointer for all
+  // One-hot pointers, a write pointer and a read pointer per port. The eight
+  // read pointers always hold the same value; each drives only its own
+  // port's 5 x WIDTH selects, since one pointer for all ports drove 2,560
+  // gates and missed setup at SS on the way to the T0 registers. Each copy's
+  // next value comes from itself, so synthesis does not merge them.
   reg [39:0] write_select;
-  reg [4:0]  read_select;
+  reg [39:0] read_select;
   integer p;
 
   always @(posedge clk) begin
     if (rst) begin
       write_select <= {8{5'b00001}};
-      read_select <= 5'b00001;
+      read_select <= {8{5'b00001}};
     end else begin
       for (p = 0; p < 8; p = p + 1) begin
         if (push[p]) begin
           write_select[5*p +: 5] <= {write_select[5*p +: 4], write_select[5*p+4]};
         end
       end
-      if (pop) begin
-        read_select <= {read_select[3:0], read_select[4]};
+      for (p = 0; p < 8; p = p + 1) begin
+        if (pop) begin
+          read_select[5*p +: 5] <= {read_select[5*p +: 4], read_select[5*p+4]};
+        end
       end
     end
   end
@@ -55,7 +61,7 @@ module are_tile_inq #(
           entry <= data[WIDTH*port +: WIDTH];
         end
 
-        assign picked[WIDTH*(5*port+slot) +: WIDTH] = entry & {WIDTH{read_select[slot]}};
+        assign picked[WIDTH*(5*port+slot) +: WIDTH] = entry & {WIDTH{read_select[5*port+slot]}};
       end
 
       assign head[WIDTH*port +: WIDTH] = picked[WIDTH*(5*port) +: WIDTH] | picked[WIDTH*(5*port+1) +: WIDTH] | picked[WIDTH*(5*port+2) +: WIDTH] | picked[WIDTH*(5*port+3) +: WIDTH] | picked[WIDTH*(5*port+4) +: WIDTH];

@@ -436,8 +436,8 @@ check layers {
     }
     break
   }
-  set ok [expr {[llength $wrong] == 0 && $max_routing_layer eq $top_layer}]
-  result $ok layers "signal routing up to $top_layer, flow set to $max_routing_layer, [llength $wrong] above[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}]"
+  set ok [expr {[llength $wrong] == 0 && [layer_number $max_routing_layer] <= $limit}]
+  result $ok layers "signal routing at most up to $top_layer, flow set to $max_routing_layer, [llength $wrong] above[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}]"
 }
 
 if {$failures} {

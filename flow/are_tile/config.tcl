@@ -36,10 +36,13 @@ set m5_strap_width 0.12
 set m6_strap_width 0.288
 set tap_distance 25
 
-# placement; M1 carries only cell pins and rails
+# placement; M1 carries only cell pins and rails. Signals and the clock
+# route on M2 to M5, which held the tile's global route without overflow;
+# M6 carries only the supply straps and their pins, so that the top's
+# east-west routes cross the tile on M6 between the straps.
 set place_density 0.68
 set min_routing_layer M2
-set max_routing_layer M6
+set max_routing_layer M5
 
 # clock tree; the kit has no clock buffers, so the tree uses plain RVT ones
 set clock_buffers {BUFx12_ASAP7_75t_R}
@@ -56,6 +59,7 @@ set clock_delay_buffer BUFx2_ASAP7_75t_R
 set hold_corners {SS FF}
 set hold_margin 6
 
-# routing
+# routing; the detailed router stops after this many passes at the latest
 set layer_adjustment 0.25
+set droute_end_iter 15
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

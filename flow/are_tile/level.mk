@@ -1,4 +1,7 @@
 LEVELS += are_tile
+
+# the detailed router's threads (see the Makefile's route stage)
+are_tile_ROUTE_THREADS ?= 8
 are_tile_rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/are_tile.json"))["files"]))')
 
 # abstract and timing views of the routed tile for the top, one corner a

@@ -7,7 +7,7 @@ source flow/are_top/scenes.tcl
 # the clock, at SS and FF, from a database after the clock tree (the tree
 # stage's by default, CLOCK_REPORT_STAGE=6_final with its parasitics): the
 # port budgets count from that mean, and the plan bounds the offset at 30 ps
-# (review finding R15). Ports reach their registers through buffers,
+# (review finding R15), and the arrival at each tile's clock pin. Ports reach their registers through buffers,
 # inverters and, after hold repair, the kit's delay cells (HB*), which the
 # placement stage's trace does not pass.
 set stage [expr {[info exists ::env(CLOCK_REPORT_STAGE)] ? $::env(CLOCK_REPORT_STAGE) : "5_cts"}]
@@ -66,6 +66,15 @@ foreach scene [sta::scenes] {
     }
     puts $report [format "port_arrival_ps_%s %s band, mean %.1f, %d registers, offset min %+.1f max %+.1f, %d beyond 30 ps" \
       $scene $band $mean [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $beyond]
+  }
+}
+
+# each tile's clock pin; its registers follow by its view's insertion delay
+foreach pin [get_pins */clk] {
+  dict for {clock scenes} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    dict for {scene time} $scenes {
+      puts $report [format "tile_pin_ps_%s %s %.1f" $scene [get_full_name $pin] [expr {$time * 1e12}]]
+    }
   }
 }
 close $report

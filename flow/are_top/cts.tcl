@@ -122,45 +122,8 @@ report_clock_skew -setup > $reports/5_cts.skew.txt
 report_clock_skew -hold >> $reports/5_cts.skew.txt
 write_latency $reports/5_cts.latency
 
-# Clock arrival at the port registers against the mean of every register
-# of the clock, at each corner: the port budgets count from that mean, and
-# the plan bounds the offset at 30 ps (review finding R15).
-set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-set report [open $reports/5_cts.port_arrival w]
-foreach scene [sta::scenes] {
-  set all {}
-  dict for {pin scenes} $latencies {
-    lappend all [expr {[dict get $scenes $scene] * 1e12}]
-  }
-  set mean [mean $all]
-  foreach {band patterns} {input {ctb*} west {res_*}} {
-    set offsets {}
-    foreach entry [port_registers $patterns] {
-      set pin [sta::find_pin "[[lindex $entry 0] getName]/CLK"]
-      if {$pin eq "NULL" || ![dict exists $latencies $pin]} {
-        error "cts: port register [[lindex $entry 0] getName] has no clock arrival"
-      }
-      lappend offsets [expr {[dict get $latencies $pin $scene] * 1e12 - $mean}]
-    }
-    set beyond 0
-    foreach offset $offsets {
-      if {abs($offset) > 30.0} {
-        incr beyond
-      }
-    }
-    puts $report [format "port_arrival_ps_%s %s band, mean %.1f, %d registers, offset min %+.1f max %+.1f, %d beyond 30 ps" \
-      $scene $band $mean [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $beyond]
-  }
-}
-
-# each tile's clock pin; its registers follow by its view's insertion delay
-foreach pin [get_pins */clk] {
-  dict for {clock scenes} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-    dict for {scene time} $scenes {
-      puts $report [format "tile_pin_ps_%s %s %.1f" $scene [get_full_name $pin] [expr {$time * 1e12}]]
-    }
-  }
-}
-close $report
-puts [exec cat $reports/5_cts.port_arrival]
+# The clock arrival at the port registers against the register mean (review
+# finding R15) and at each tile's clock pin is reported from this database by
+# flow/are_top/clock_report.tcl (make are_top-clock-report), which traces the
+# ports through the delay cells of hold repair.
 write_summary 5_cts

@@ -1,4 +1,7 @@
 LEVELS += are_top
+
+# the detailed router's threads (see the Makefile's route stage)
+are_top_ROUTE_THREADS ?= 12
 are_top_rtl ?= $(filter-out rtl/are_tile.v,$(wildcard rtl/*.v))
 
 # views of the hardened tile, from the tile's own build: the placed tile's
@@ -35,7 +38,7 @@ build/are_top/reports/4_place.paths.txt: build/are_top/4_place.odb flow/are_top/
 	  | tee build/are_top/logs/place_report.log
 are_top-place-report: build/are_top/reports/4_place.paths.txt
 
-are_top: are_top-place are_top-place-report are_top-final are_top-gds
+are_top: are_top-place are_top-place-report are_top-clock-report are_top-final are_top-gds
 .PHONY: are_top are_top-place-report
 
 # the top's picture adds a density map, since its cells are too small to see
