@@ -1,6 +1,7 @@
 source flow/openroad.tcl
 source flow/corners.tcl
 source flow/summary.tcl
+set tile_view_stage cts
 source flow/are_top/scenes.tcl
 
 read_db $out/4_place.odb

@@ -1,8 +1,16 @@
 # Hardened tile and residual macro, beside the kit views of flow/openroad.tcl.
 # The floorplan and placement read the placed tile's view, with an ideal
-# clock like their own; the stages from the clock tree on read the routed
-# tile's views, whose arcs carry its insertion delay.
-if {[info exists ::routed_tile]} {
+# clock like their own. The clock tree stage (::tile_view_stage cts) reads
+# the views of the tile's clock tree stage, so that the top's tree is built
+# while the tile routes; their insertion delay is the tile's tree on
+# estimated wires, which the top's later stages check against the routed
+# tile's. The stages after the tree read the routed tile's views.
+if {[info exists ::tile_view_stage] && $::tile_view_stage eq "cts"} {
+  set tile_libs [dict create \
+    SS [expr {[info exists ::env(TILE_CTS_LIB_SS)] ? $::env(TILE_CTS_LIB_SS) : "build/are_tile/cts_views/are_tile_ss.lib"}] \
+    TT [expr {[info exists ::env(TILE_CTS_LIB_TT)] ? $::env(TILE_CTS_LIB_TT) : "build/are_tile/cts_views/are_tile_tt.lib"}] \
+    FF [expr {[info exists ::env(TILE_CTS_LIB_FF)] ? $::env(TILE_CTS_LIB_FF) : "build/are_tile/cts_views/are_tile_ff.lib"}]]
+} elseif {[info exists ::routed_tile]} {
   set tile_libs [dict create \
     SS [expr {[info exists ::env(TILE_LIB_SS)] ? $::env(TILE_LIB_SS) : "build/are_tile/are_tile_ss.lib"}] \
     TT [expr {[info exists ::env(TILE_LIB_TT)] ? $::env(TILE_LIB_TT) : "build/are_tile/are_tile_tt.lib"}] \
