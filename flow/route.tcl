@@ -24,7 +24,9 @@ global_route -congestion_report_file $reports/5_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 set test_ports [get_ports [list $scan_enable $test_enable]]
 unset_case_analysis $test_ports
-repair_design
+# with margins, since the extracted wires at the final stage left 18 pins
+# over the kit's 320 ps slew limit at SS in the first sign-off run
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $test_ports
 global_route -start_incremental
 detailed_placement
