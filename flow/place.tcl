@@ -22,6 +22,28 @@ buffer_ports
 repair_design
 set_case_analysis 0 $test_ports
 
+# Port buffers go back beside their pins, and their port nets are kept from
+# later repair. Placement had left the buffer of in_push[7] 150 um from its
+# pin, so that the port itself drove the wire (137 ps at SS), and the queue's
+# clock gate enables missed setup by 65 ps after the tree.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_nets {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [get_nets [get_full_name $port]]
+  set iterms [[sta::sta_to_db_net $net] getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  [[lindex $iterms 0] getInst] setLocation $x $y
+  lappend port_nets $net
+}
+set_dont_touch $port_nets
+puts "place: [llength $port_nets] port buffers beside their pins"
+
 # setup repair, then legal rows
 repair_timing -setup -repair_tns 100
 detailed_placement
@@ -40,7 +62,6 @@ report_checks -path_delay max -group_path_count 200 -format end > $reports/4_pla
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place.electrical.txt
 
 # summary: slack, size, utilisation with taps, and the Vt census without them
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]

@@ -14,8 +14,8 @@ read_spef $out/6_final.spef
 set corner_name [string tolower $lib_corner]
 write_timing_model -library_name are_tile_$corner_name $out/are_tile_$corner_name.lib
 # The abstract blocks each of M1 to M5 whole, and on M6 only the tile's own
-# wires and straps, rectangle by rectangle, so that the top may route over
-# the tile on M6 where the tile leaves tracks free.
+# straps, rectangle by rectangle, so that the top may route over the tile on
+# M6 between them.
 if {$lib_corner eq "SS"} {
   source flow/lef_obs.tcl
   set scratch $out/scratch_views
