@@ -218,6 +218,36 @@ foreach inst $held {
 
 source flow/are_top/scan_stitch.tcl
 
+# Each north-west tile's data net from its capture register at the spine's
+# foot to its feed register takes a waypoint buffer in the spine at the feed
+# register's height, so that repair buffers it up the spine and then west
+# along the feed band. Buffered in straight lines, 4,100 of these nets had
+# crossed tiles 1 and 6 on the diagonal, and held most of the top's global
+# route overflow.
+set waypoint_buffer BUFx4f_ASAP7_75t_R
+set waypoints {}
+foreach entry $feed_registers {
+  lassign $entry feed
+  set driver ""
+  foreach iterm [[[$feed findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "place: no driver on the data of [$feed getName]"
+  }
+  lassign [$driver getLocation] x0 y0
+  lassign [$feed getLocation] x1 y1
+  if {abs($x1 - $x0) < 20 * $dbu} {
+    continue
+  }
+  lappend waypoints [insert_buffer -buffer_cell $waypoint_buffer -load_pins [get_pins "[$feed getName]/D"] \
+    -location [list [expr {$x0 / double($dbu)}] [expr {$y1 / double($dbu)}]] -buffer_name waypoint]
+}
+set_dont_touch $waypoints
+puts "place: [llength $waypoints] waypoint buffers in the spine"
+
 # port buffers and electrical repair; the test ports are held at 0 in the
 # functional constraints, which would keep them out of both, so they are
 # released meanwhile
