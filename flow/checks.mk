@@ -32,3 +32,59 @@ reset-x:
 # threshold flavours of a level's synthesised netlist, or of VT_NETLIST
 vt-census-%:
 	python3 scripts/vt_census.py $(or $(VT_NETLIST),build/$*/1_synth.v)
+
+# Every check above must fail on a bad input from tests/bad/, and with its
+# own failure line, so that a crash or a missing file does not count. The
+# bad databases are copies of the placed levels, written under
+# build/checks_negative/. The placed levels are not prerequisites, because
+# make would rebuild them.
+NEGATIVE_OUT := build/checks_negative
+NEGATIVE_TILE ?= build/are_tile/4_place.odb
+NEGATIVE_TOP ?= build/are_top/4_place.odb
+
+negative_checks := $(addprefix negative-,vt-census reset-x scan-flush floorplan-outline floorplan-channels)
+
+checks-negative: $(negative_checks)
+	@echo "checks-negative: PASS, every check failed on its bad input"
+.PHONY: checks-negative $(negative_checks)
+
+$(NEGATIVE_OUT)/are_tile_%.odb: tests/bad/are_tile_%.tcl FORCE
+	@mkdir -p $(@D)
+	SOURCE_DB=$(NEGATIVE_TILE) BAD_DB=$@ $(OPENROAD) -exit -no_init $< > $(@:.odb=.log) 2>&1 || \
+	  { tail -3 $(@:.odb=.log); exit 1; }
+
+$(NEGATIVE_OUT)/are_top_%.odb: tests/bad/are_top_%.tcl FORCE
+	@mkdir -p $(@D)
+	SOURCE_DB=$(NEGATIVE_TOP) BAD_DB=$@ $(OPENROAD) -exit -no_init $< > $(@:.odb=.log) 2>&1 || \
+	  { tail -3 $(@:.odb=.log); exit 1; }
+
+# each check on its bad input, and the line it must fail with
+negative-vt-census: check = $(MAKE) --no-print-directory vt-census-are_tile VT_NETLIST=tests/bad/vt_slvt.v
+negative-vt-census: failure = ^vt census: FAIL, SLVT is 66.7% of cells, above 28%$$
+
+negative-reset-x: check = $(MAKE) --no-print-directory reset-x CHECKS_OUT=$(NEGATIVE_OUT) \
+  RESET_X_REPLACE=tests/bad/are_port_ctrl.v
+negative-reset-x: failure = ^reset-x: FAIL ctb[0-7]_credit is unknown
+
+negative-scan-flush: $(NEGATIVE_OUT)/are_tile_scan_enable_cut.odb
+negative-scan-flush: check = $(MAKE) --no-print-directory scan-flush-are_tile CHECKS_OUT=$(NEGATIVE_OUT) \
+  SCAN_FLUSH_TILE=$(NEGATIVE_OUT)/are_tile_scan_enable_cut.odb
+negative-scan-flush: failure = ^scan flush: FAIL, 1 of 4 chains$$
+
+negative-floorplan-outline: $(NEGATIVE_OUT)/are_tile_outline_l.odb
+negative-floorplan-outline: check = DB=$(NEGATIVE_OUT)/are_tile_outline_l.odb LEVEL=are_tile \
+  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+negative-floorplan-outline: failure = ^FAIL outline: 6 corners
+
+negative-floorplan-channels: $(NEGATIVE_OUT)/are_top_channel_wide.odb
+negative-floorplan-channels: check = DB=$(NEGATIVE_OUT)/are_top_channel_wide.odb LEVEL=are_top \
+  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+negative-floorplan-channels: failure = ^FAIL channels: .*too wide: [{]15.530 um
+
+$(negative_checks): negative-%:
+	@mkdir -p $(NEGATIVE_OUT)
+	@echo "checks-negative: $*"
+	@if $(check) > $(NEGATIVE_OUT)/$*.log 2>&1; then \
+	  echo "checks-negative: FAIL, $* passed on its bad input, see $(NEGATIVE_OUT)/$*.log"; exit 1; fi
+	@grep -m 1 -E -- '$(failure)' $(NEGATIVE_OUT)/$*.log || { \
+	  echo "checks-negative: FAIL, $* failed without the expected line, see $(NEGATIVE_OUT)/$*.log"; exit 1; }

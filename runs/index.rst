@@ -229,3 +229,6 @@ the stage that measures them.
      - 255,814 violations after the first pass
      - not recorded
      - :doc:`top_route`
+
+The project's own checks, each run once on a bad input, are recorded in
+:doc:`own_checks`.

@@ -1,0 +1,85 @@
+The project's own checks on bad inputs
+======================================
+
+The Vt census, the four-state reset simulation, the scan flush and the
+floorplan targets were each run on a bad input from tests/bad/ with
+``make checks-negative THREADS=4``. The target passes only when every check
+fails and prints the failure line expected for its bad input, so a crash or
+a missing file does not count as a failure seen. The bad databases are
+copies of the placed tile and the placed top, written to
+build/checks_negative/ and read by the checks from there. The whole target
+took 5 min 19 s, most of it in the scan flush (Verilator build of the tile's
+netlist) and the reset simulation.
+
+The bad inputs are the following:
+
+* ``vt_slvt.v`` is a flat netlist of three cells, two of them SLVT.
+* ``are_port_ctrl.v`` stands in for the port controller of the RTL, with the
+  reset of ``tail_count`` removed. The queue count stays unknown, and so do
+  the credits that the ports return.
+* ``are_tile_scan_enable_cut.tcl`` moves the scan enable of the first scan
+  flop by name (``gen_lane[0].u_lane.gen_stage_gate[0].u_gate.enable_reg``,
+  on chain 1) to an undriven net. The chain still traces from ``scan_in`` to
+  ``scan_out``, so only the shift in simulation can find the cut.
+* ``are_tile_outline_l.tcl`` cuts the north-east quarter out of the tile's
+  die.
+* ``are_top_channel_wide.tcl`` moves tile 5 north by 5 um, which widens the
+  channel above tile 0 from 10.53 um to 15.53 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - report on the bad input
+     - passes on the real input
+     - report on the real input
+   * - Vt census
+     - ``tests/bad/vt_slvt.v``
+     - ``vt census: FAIL, SLVT is 66.7% of cells, above 28%``
+     - yes
+     - ``vt census: PASS, SLVT 0.0% of cells, at most 28%`` for the
+       synthesised netlists of both levels
+   * - reset simulation
+     - ``tests/bad/are_port_ctrl.v``
+     - ``reset-x: FAIL ctb0_credit is unknown at 62.0 ns, cycle 62, after
+       power-up``, then ``reset-x: FAIL, 25 failure lines``
+     - yes
+     - ``reset-x: PASS, every control output known after power-up, a core
+       reset and a ring reset``
+   * - scan flush, tile
+     - placed tile, one scan enable cut
+     - chain 1 ``output settles at 0, expected 1``, then ``scan flush:
+       FAIL, 1 of 4 chains``
+     - yes
+     - ``scan flush: PASS, 4 chains`` (1,791 flops on each)
+   * - floorplan outline, tile
+     - placed tile, die cut to an L
+     - ``FAIL outline: 6 corners, core 121.554 x 81.270 um, 1.496:1``
+     - yes
+     - ``PASS outline: 4 corners, core 121.554 x 81.270 um, 1.496:1`` and
+       ``check_floorplan are_tile: all passed``
+   * - floorplan channels, top
+     - placed top, tile 5 moved
+     - ``FAIL channels: 22 gaps between tiles, widest plain channel 10.530
+       um, too wide: {15.530 um at (32.4, 95.3)}``
+     - channels yes, whole check no
+     - ``PASS channels: 22 gaps between tiles, widest plain channel 10.530
+       um``, but ``check_floorplan are_top: 1 failed``
+
+The real inputs were checked with ``make vt-census-are_tile
+vt-census-are_top reset-x scan-flush-are_tile THREADS=4`` (3 min 13 s) and
+with the floorplan script run directly on each level's placed database.
+
+On the real placed top the floorplan script fails its keep-out check, with
+1,800 rows under the 14 um minimum (``ROW_44_e_w 13.9 um`` and others). This
+was found while reading the channel result and has not been looked into
+here. The moved tile in the bad top database also puts 1,061 cells into its
+keep-out, which the check reports as a second failure.
+
+The floorplan script's notch, utilisation, orientation, keep-out, pin and
+layer checks have no bad input in this target. The layer check was run once
+outside it, on the placed tile with the tile's top signal layer set to M7 in
+a copy of the flow scripts, and failed with ``FAIL layers: signal routing
+at most up to M6, flow set to M7, 0 above``; the same database with the
+committed setting (M5) passes it.
