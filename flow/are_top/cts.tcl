@@ -101,7 +101,8 @@ report_clock_skew -hold
 # about 100 ps at SS each (run 19), and with buffers only the repair
 # stopped at the resizer's default limit of 20% more instances (21,606
 # buffers, RSZ-0060).
-repair_timing -setup -repair_tns 100
+# no buffer removal, which would take out the placement's waypoints
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 set_dont_use $dont_use

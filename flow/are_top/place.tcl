@@ -223,7 +223,9 @@ source flow/are_top/scan_stitch.tcl
 # register's height, so that repair buffers it up the spine and then west
 # along the feed band. Buffered in straight lines, 4,100 of these nets had
 # crossed tiles 1 and 6 on the diagonal, and held most of the top's global
-# route overflow.
+# route overflow. Setup repair runs without buffer removal, which would
+# take the waypoints out again; they cannot be kept as dont_touch, since
+# electrical repair then cannot buffer the leg up to them (RSZ-3006).
 set waypoint_buffer BUFx4f_ASAP7_75t_R
 set waypoints {}
 foreach entry $feed_registers {
@@ -245,7 +247,6 @@ foreach entry $feed_registers {
   lappend waypoints [insert_buffer -buffer_cell $waypoint_buffer -load_pins [get_pins "[$feed getName]/D"] \
     -location [list [expr {$x0 / double($dbu)}] [expr {$y1 / double($dbu)}]] -buffer_name waypoint]
 }
-set_dont_touch $waypoints
 puts "place: [llength $waypoints] waypoint buffers in the spine"
 
 # port buffers and electrical repair; the test ports are held at 0 in the
@@ -260,7 +261,7 @@ set_case_analysis 0 $test_ports
 
 # setup repair, then legal rows; the channels' density caps only guide the
 # global placer, and the legaliser slows to a crawl with them in place
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {![$blockage isSystemReserved] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage
@@ -275,7 +276,7 @@ estimate_parasitics -placement
 unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
