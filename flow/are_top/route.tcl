@@ -19,9 +19,9 @@ set block [ord::get_db_block]
 # had no capacity, and 4,876 nets crossed the tiles on M2 to M6 instead
 # (runs/top_route.rst). For the route, the tiles take a copy of their
 # abstract without the M6 obstruction, and the top draws the M6 obstruction
-# of the routed tile's abstract, the tile's own wires and straps rectangle
-# by rectangle, as routing blockages over each tile; these block M6 alone,
-# and leave the top the M6 tracks that the tile does not use. After the
+# of the routed tile's abstract, the tile's own straps rectangle by
+# rectangle, as routing blockages over each tile; these block M6 alone, and
+# leave the top the M6 tracks between the straps. After the
 # detailed route the tiles take the routed tile's abstract, which carries
 # the same M6 obstruction, so that the database holds the view that the
 # tile is signed off with.
@@ -86,13 +86,20 @@ foreach inst [$block getInsts] {
 }
 puts "route: $tiles tiles on their routing abstract, [llength $m6_rects] M6 rectangles of the routed tile's abstract over each"
 
-# Global route. The tiles' abstracts cover their pins on the pin layer, so
-# every tile pin counts as overflow in its cell; the route is let through
-# with its overflow reported, and the detailed router reaches the pins from
-# outside the tiles. No rounds of rip-up and reroute: with the overflow at
-# the pins left, each round ended by taking the non-default rule off one
-# more clock net and starting again.
-global_route -allow_congestion -congestion_iterations 0 \
+# Global route with rounds of rip-up and reroute. The tiles' abstracts
+# cover their pins on the pin layer, so every tile pin counts as overflow in
+# its cell; the route is let through with what is left, and the detailed
+# router reaches the pins from outside the tiles. The clock nets' non-default
+# rules come off first, since with them every round ended by taking the rule
+# off one more clock net and starting again. On the placed top without the
+# waypoints, ten rounds took the overflow from 93,359 to 46,906, all of it
+# left over tiles 1 and 6.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/5_route.congestion.rpt -verbose
 write_guides $out/5_route.guide
 
