@@ -74,3 +74,16 @@ proc write_text {path text} {
   puts -nonewline $handle $text
   close $handle
 }
+
+# Abstract of a block that blocks each layer that it uses whole, except M6,
+# which it blocks only under its own shapes, rectangle by rectangle.
+proc write_abstract_precise_m6 {path scratch} {
+  file mkdir $scratch
+  write_abstract_lef -bloat_occupied_layers $scratch/bloated.lef
+  write_abstract_lef $scratch/detailed.lef
+  set m6 [obstruction_lines [read_text $scratch/detailed.lef] M6]
+  if {![llength $m6]} {
+    error "abstract: the detailed abstract has no M6 obstruction"
+  }
+  write_text $path [replace_obstruction [read_text $scratch/bloated.lef] M6 $m6]
+}

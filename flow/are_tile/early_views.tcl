@@ -22,6 +22,11 @@ estimate_parasitics -placement
 file mkdir $views
 set corner_name [string tolower $lib_corner]
 write_timing_model -library_name are_tile_$corner_name $views/are_tile_$corner_name.lib
-if {$lib_corner eq "SS"} {
+# The clock tree stage's abstract is drawn as the routed tile's, since the
+# tile routes no signal on M6: the top routes with it while the tile routes.
+if {$lib_corner eq "SS" && $stage eq "4_place"} {
   write_abstract_lef -bloat_occupied_layers $views/are_tile.lef
+} elseif {$lib_corner eq "SS"} {
+  source flow/lef_obs.tcl
+  write_abstract_precise_m6 $views/are_tile.lef $views/scratch
 }

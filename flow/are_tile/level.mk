@@ -21,7 +21,7 @@ $(tile_views) &: build/are_tile/7_views.hash
 define early_views
 $(1)_views = build/are_tile/$(1)_views/are_tile.lef \
   $$(foreach corner,ss tt ff,build/are_tile/$(1)_views/are_tile_$$(corner).lib)
-build/are_tile/$(1)_views.hash: build/are_tile/$(2).odb flow/are_tile/early_views.tcl \
+build/are_tile/$(1)_views.hash: build/are_tile/$(2).odb flow/are_tile/early_views.tcl flow/lef_obs.tcl \
     constraints/are_tile_views.sdc flow/openroad.tcl flow/platform.tcl flow/are_tile/config.tcl FORCE
 	$$(stamp)
 $$($(1)_views) &: build/are_tile/$(1)_views.hash

@@ -18,13 +18,5 @@ write_timing_model -library_name are_tile_$corner_name $out/are_tile_$corner_nam
 # M6 between them.
 if {$lib_corner eq "SS"} {
   source flow/lef_obs.tcl
-  set scratch $out/scratch_views
-  file mkdir $scratch
-  write_abstract_lef -bloat_occupied_layers $scratch/bloated.lef
-  write_abstract_lef $scratch/detailed.lef
-  set m6 [obstruction_lines [read_text $scratch/detailed.lef] M6]
-  if {![llength $m6]} {
-    error "views: the detailed abstract has no M6 obstruction"
-  }
-  write_text $out/are_tile.lef [replace_obstruction [read_text $scratch/bloated.lef] M6 $m6]
+  write_abstract_precise_m6 $out/are_tile.lef $out/scratch_views
 }

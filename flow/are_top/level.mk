@@ -6,14 +6,15 @@ are_top_rtl ?= $(filter-out rtl/are_tile.v,$(wildcard rtl/*.v))
 
 # views of the hardened tile, from the tile's own build: the placed tile's
 # for the floorplan and placement, the tile's clock tree stage's for the
-# top's clock tree, which is thus built while the tile routes, and the
-# routed tile's from the top's route on
+# top's clock tree and route, which thus run while the tile routes, and the
+# routed tile's from the top's final stage on
 export TILE_LEF ?= build/are_tile/place_views/are_tile.lef
 export TILE_PLACE_LIB_SS ?= build/are_tile/place_views/are_tile_ss.lib
 export TILE_LIB_SS ?= build/are_tile/are_tile_ss.lib
 export TILE_LIB_FF ?= build/are_tile/are_tile_ff.lib
 export TILE_CTS_LIB_SS ?= build/are_tile/cts_views/are_tile_ss.lib
 export TILE_CTS_LIB_FF ?= build/are_tile/cts_views/are_tile_ff.lib
+export TILE_CTS_LEF ?= build/are_tile/cts_views/are_tile.lef
 export TILE_ROUTED_LEF ?= build/are_tile/are_tile.lef
 
 # inputs that the top's own stage scripts read beside the generic ones
@@ -22,8 +23,9 @@ build/are_top/2_floorplan.hash: flow/are_top/views.tcl $(TILE_LEF) $(TILE_PLACE_
 build/are_top/4_place.hash: flow/are_top/views.tcl flow/are_top/bands.tcl flow/are_top/scan_stitch.tcl $(TILE_PLACE_LIB_SS)
 build/are_top/5_cts.hash: flow/are_top/views.tcl flow/are_top/scenes.tcl flow/are_top/bands.tcl flow/are_top/clock_tree.tcl \
     $(TILE_CTS_LIB_SS) $(TILE_CTS_LIB_FF)
-build/are_top/5_route.hash build/are_top/6_final.hash: flow/are_top/views.tcl flow/are_top/scenes.tcl $(TILE_LIB_SS) $(TILE_LIB_FF)
-build/are_top/5_route.hash: $(TILE_ROUTED_LEF) flow/lef_obs.tcl
+build/are_top/5_route.hash: flow/are_top/views.tcl flow/are_top/scenes.tcl $(TILE_CTS_LIB_SS) $(TILE_CTS_LIB_FF) \
+    $(TILE_CTS_LEF) flow/lef_obs.tcl
+build/are_top/6_final.hash: flow/are_top/views.tcl flow/are_top/scenes.tcl $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_ROUTED_LEF)
 build/are_top/6_final_gds.hash: flow/are_top/macros.json build/are_tile/6_final.gds
 
 # The bumps that the power grid stage places are the sign-off's feed points;

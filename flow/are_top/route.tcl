@@ -1,6 +1,7 @@
 source flow/openroad.tcl
 source flow/corners.tcl
 source flow/summary.tcl
+set tile_view_stage cts
 source flow/are_top/scenes.tcl
 
 # Timing is loaded only for the reports at the end: the route itself runs
@@ -19,23 +20,22 @@ set block [ord::get_db_block]
 # had no capacity, and 4,876 nets crossed the tiles on M2 to M6 instead
 # (runs/top_route.rst). For the route, the tiles take a copy of their
 # abstract without the M6 obstruction, and the top draws the M6 obstruction
-# of the routed tile's abstract, the tile's own straps rectangle by
-# rectangle, as routing blockages over each tile; these block M6 alone, and
-# leave the top the M6 tracks between the straps. After the
-# detailed route the tiles take the routed tile's abstract, which carries
-# the same M6 obstruction, so that the database holds the view that the
-# tile is signed off with.
+# of the tile's clock tree stage's abstract, the tile's own straps rectangle
+# by rectangle, as routing blockages over each tile; these block M6 alone,
+# and leave the top the M6 tracks between the straps. After the detailed
+# route the tiles take that abstract, whose outline, pins and obstructions
+# are those of the routed tile's, since the tile routes no signal on M6.
 source flow/lef_obs.tcl
-set routed_lef $::env(TILE_ROUTED_LEF)
+set tile_abstract $::env(TILE_CTS_LEF)
 set routing_abstract $out/scratch/are_tile_route.lef
 file mkdir [file dirname $routing_abstract]
 set text [string map [list "MACRO $tile_master" "MACRO ${tile_master}_route" "END $tile_master" "END ${tile_master}_route"] \
   [read_text $tile_lef]]
 write_text $routing_abstract [replace_obstruction $text M6 {}]
 read_lef $routing_abstract
-set m6_rects [obstruction_rects [read_text $routed_lef] M6]
+set m6_rects [obstruction_rects [read_text $tile_abstract] M6]
 if {![llength $m6_rects]} {
-  error "route: no M6 rectangle in $routed_lef"
+  error "route: no M6 rectangle in $tile_abstract"
 }
 # the timer checks that a swapped master times alike, so the routing
 # abstract takes a copy of the tile's timing view under its own name
@@ -111,28 +111,28 @@ write_guides $out/5_route.guide
 # The kit has no antenna rules, so the check runs for the record only.
 check_antennas -report_file $reports/5_global_route.antenna.txt
 
-# Detailed route, two passes. The first pass alone takes about 70 minutes
-# at eight threads on this global route (scratch run on the placed top of
-# run 14: 131,697 violations at 40% of it); the route is taken to GDS and
-# sign-off with what two passes leave, and the violations are listed.
-detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1 -droute_end_iter 1
+# Detailed route, three passes. On the global routes of runs 15 to 21,
+# with overflow of 100,000 and more, the first pass alone took up to three
+# hours; the route is taken to GDS and sign-off with what the passes leave,
+# and the violations are listed.
+detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1 -droute_end_iter 2
 check_antennas -report_file $reports/5_route.antenna.txt
 
-# the routed tile's abstract, read into a library of its own beside the
-# placed tile's, and the blockages off
+# the tile's abstract, read into a library of its own beside the placed
+# tile's, and the blockages off
 set libs_before [[ord::get_db] getLibs]
-read_lef $routed_lef
-set routed_master ""
+read_lef $tile_abstract
+set abstract_master ""
 foreach lib [[ord::get_db] getLibs] {
   if {$lib ni $libs_before} {
-    set routed_master [$lib findMaster $tile_master]
+    set abstract_master [$lib findMaster $tile_master]
   }
 }
-if {$routed_master eq "" || $routed_master eq "NULL"} {
-  error "route: no $tile_master in $routed_lef"
+if {$abstract_master eq "" || $abstract_master eq "NULL"} {
+  error "route: no $tile_master in $tile_abstract"
 }
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $routing_master && ![$inst swapMaster $routed_master]} {
+  if {[$inst getMaster] eq $routing_master && ![$inst swapMaster $abstract_master]} {
     error "route: [$inst getName] takes no routed abstract"
   }
 }
