@@ -42,7 +42,7 @@ NEGATIVE_OUT := build/checks_negative
 NEGATIVE_TILE ?= build/are_tile/4_place.odb
 NEGATIVE_TOP ?= build/are_top/4_place.odb
 
-negative_checks := $(addprefix negative-,vt-census reset-x scan-flush floorplan-outline floorplan-channels)
+negative_checks := $(addprefix negative-,vt-census reset-x scan-flush floorplan-outline floorplan-taps floorplan-channels)
 
 checks-negative: $(negative_checks)
 	@echo "checks-negative: PASS, every check failed on its bad input"
@@ -75,6 +75,11 @@ negative-floorplan-outline: $(NEGATIVE_OUT)/are_tile_outline_l.odb
 negative-floorplan-outline: check = DB=$(NEGATIVE_OUT)/are_tile_outline_l.odb LEVEL=are_tile \
   $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 negative-floorplan-outline: failure = ^FAIL outline: 6 corners
+
+negative-floorplan-taps: $(NEGATIVE_OUT)/are_tile_tap_removed.odb
+negative-floorplan-taps: check = DB=$(NEGATIVE_OUT)/are_tile_tap_removed.odb LEVEL=are_tile \
+  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+negative-floorplan-taps: failure = ^FAIL keepouts: 0 cells in macro keep-outs, 0 outside the core, 1 rows without a tap
 
 negative-floorplan-channels: $(NEGATIVE_OUT)/are_top_channel_wide.odb
 negative-floorplan-channels: check = DB=$(NEGATIVE_OUT)/are_top_channel_wide.odb LEVEL=are_top \

@@ -23,6 +23,8 @@ The bad inputs are the following:
   ``scan_out``, so only the shift in simulation can find the cut.
 * ``are_tile_outline_l.tcl`` cuts the north-east quarter out of the tile's
   die.
+* ``are_tile_tap_removed.tcl`` removes the six well taps of the tile's
+  first row.
 * ``are_top_channel_wide.tcl`` moves tile 5 north by 5 um, which widens the
   channel above tile 0 from 10.53 um to 15.53 um.
 
@@ -59,6 +61,13 @@ The bad inputs are the following:
      - yes
      - ``PASS outline: 4 corners, core 121.554 x 81.270 um, 1.496:1`` and
        ``check_floorplan are_tile: all passed``
+   * - floorplan keep-outs and taps, tile
+     - placed tile, first row without taps
+     - ``FAIL keepouts: 0 cells in macro keep-outs, 0 outside the core, 1
+       rows without a tap: {ROW_0 121.6 um}``
+     - yes
+     - ``PASS keepouts: 0 cells in macro keep-outs, 0 outside the core, 0
+       rows without a tap``
    * - floorplan channels, top
      - placed top, tile 5 moved
      - ``FAIL channels: 22 gaps between tiles, widest plain channel 10.530
@@ -71,14 +80,18 @@ The real inputs were checked with ``make vt-census-are_tile
 vt-census-are_top reset-x scan-flush-are_tile THREADS=4`` (3 min 13 s) and
 with the floorplan script run directly on each level's placed database.
 
-On the real placed top the floorplan script fails its keep-out check, with
-1,800 rows under the 14 um minimum (``ROW_44_e_w 13.9 um`` and others). This
-was found while reading the channel result and has not been looked into
-here. The moved tile in the bad top database also puts 1,061 cells into its
-keep-out, which the check reports as a second failure.
+On the real placed top the floorplan script first failed its keep-out
+check, which then counted every row shorter than 14 um: the 1,800 rows of
+13.9 um in the memory columns (``ROW_44_e_w 13.9 um`` and others). The
+rule stood for rows too short to get a well tap, and every one of those rows
+holds one, so the check now asks for a tap in every row instead. With it
+the placed top passes every floorplan check (placement of the top with
+waypoints, runs/index.rst run 25). The moved tile in the bad top database
+also puts 1,061 cells into its keep-out, which the check reports as a
+second failure.
 
-The floorplan script's notch, utilisation, orientation, keep-out, pin and
-layer checks have no bad input in this target. The layer check was run once
+The floorplan script's notch, utilisation, orientation, pin and layer
+checks have no bad input in this target. The layer check was run once
 outside it, on the placed tile with the tile's top signal layer set to M7 in
 a copy of the flow scripts, and failed with ``FAIL layers: signal routing
 at most up to M6, flow set to M7, 0 above``; the same database with the

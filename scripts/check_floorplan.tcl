@@ -71,7 +71,6 @@ switch $level {
 }
 set channel_limit 12.0
 set band_min 32.0
-set row_min 14.0
 set max_free_use 0.85
 
 set die [$block getDieArea]
@@ -264,15 +263,32 @@ check keepouts {
       lappend outside [$inst getName]
     }
   }
+  # every row segment between macros holds a well tap
+  set taps [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      dict lappend taps [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+    }
+  }
   set short {}
   foreach row [$block getRows] {
-    if {[um [[$row getBBox] dx]] < $row_min} {
-      lappend short [format "%s %.1f um" [$row getName] [um [[$row getBBox] dx]]]
+    set box [$row getBBox]
+    set tapped 0
+    if {[dict exists $taps [$box yMin]]} {
+      foreach x [dict get $taps [$box yMin]] {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+          set tapped 1
+          break
+        }
+      }
+    }
+    if {!$tapped} {
+      lappend short [format "%s %.1f um" [$row getName] [um [$box dx]]]
     }
   }
   result [expr {[llength $inside] + [llength $outside] + [llength $short] == 0}] keepouts \
-    [format "%d cells in macro keep-outs, %d outside the core, %d rows under %.0f um%s" \
-      [llength $inside] [llength $outside] [llength $short] $row_min \
+    [format "%d cells in macro keep-outs, %d outside the core, %d rows without a tap%s" \
+      [llength $inside] [llength $outside] [llength $short] \
       [expr {[llength $inside] + [llength $short] ? ": [lrange [concat $inside $short] 0 4]" : ""}]]
 }
 
