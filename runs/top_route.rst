@@ -300,3 +300,99 @@ group instead of the rest's tree. From the same placement: setup -68.9 ps
 -132.7 ps (-83,509 ps); the worst hold path moved to a tile's reset
 register's scan input. The memories' group then arrived latest and carried
 the target from 657.4 to 682.6 ps. It is not in the stage script.
+
+The tiles on M2 to M5, waypoints up the spine (runs 24 and 25)
+---------------------------------------------------------------
+
+The tile now routes its signals and clock on M2 to M5, so that its M6
+holds only the supply straps, and its abstract blocks M6 under those
+alone (30 rectangles, each a VDD and VSS pair). Scratch global routes of
+the placed top of run 24, four threads, the stage's settings otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles' M6 and route
+     - total overflow
+     - M2
+     - M4
+     - M6
+     - M7
+   * - straps blocked, no rip-up
+     - 93,359
+     - 20,182
+     - 19,884
+     - 30,524
+     - 9,104
+   * - same, and each tile pin's own slot cut out of the M4 and M5
+       obstruction
+     - 93,566
+     - 29,804
+     - 14,726
+     - 26,193
+     - 9,208
+   * - straps blocked, clock rules off, ten rounds of rip-up (8 min)
+     - 46,906
+     - 7,560
+     - 4,533
+     - 21,803
+     - 5,720
+
+Cutting the pins free moved overflow from M4 and M6 to M2 and left the
+total as it was, so it was not taken further. After ten rounds every overflowing cell lay in x 200 to 300 um,
+y 50 to 150 um, over tiles 1 and 6 and the spine's west edge. Tracing the
+nets there back through their repeaters, 4,100 of the 5,283 began at a
+north-west tile's capture register at the spine's foot (for example
+``g_tile[13].input_data[207]_reg`` at x 318, y 8 um) and ended at its feed
+register in the feed band (``g_tile[13].g_feed.feed_data_n[207]_reg`` at
+x 82, y 261 um). Placement had buffered each of them in a straight line
+across the south-west quarter, so that the route could only follow the
+diagonal, while the plan runs them up the spine and west along the feed
+band.
+
+The placement stage now puts one buffer on each such net in the spine, at
+the capture register's x and the feed register's y, before the electrical
+repair, which then buffers the two legs along the spine and the feed band
+(3,072 waypoints, ``flow/are_top/place.tcl``). Setup repair runs without
+buffer removal, which would take them out again; marked dont_touch they
+stopped the electrical repair (RSZ-3006, first attempt). Run 25, on the
+tile views of run 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed top
+     - WNS (ps)
+     - TNS (ps)
+     - repair buffers
+     - overflow, no rip-up
+     - overflow, ten rounds
+   * - run 24, no waypoints
+     - -11.7
+     - -69.2
+     - 38,147 in 5,901 nets
+     - 93,359
+     - 46,906
+   * - run 25, waypoints
+     - -19.3
+     - -60.3
+     - 27,311 in 6,086 nets
+     - 44,949
+     - 474
+
+With ten rounds the route of run 25 leaves 474 (M4 389, M6 72)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             5376746       1224558           22.78%             1 /  0 /  1
+    M3             6774629       1976967           29.18%             0 /  1 /  3
+    M4             5320849        844462           15.87%             3 /  0 / 389
+    M5             5113342        565488           11.06%             0 /  1 /  2
+    M6             4870183        393401            8.08%             2 /  0 / 72
+    M7             6315805        654205           10.36%             0 /  1 /  7
+    Total         33771554       5659081           16.76%             6 /  3 / 474
+
+The route stage now takes the clock nets' non-default rules off and allows
+up to 30 rounds. The top's clock tree and route stages read the views of
+the tile's clock tree stage, whose abstract is drawn like the routed one,
+so that they run while the tile routes; the final stage reads the routed
+tile's views.
