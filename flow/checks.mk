@@ -62,8 +62,15 @@ $(NEGATIVE_OUT)/are_top_%.odb: tests/bad/are_top_%.tcl FORCE
 negative-vt-census: check = $(MAKE) --no-print-directory vt-census-are_tile VT_NETLIST=tests/bad/vt_slvt.v
 negative-vt-census: failure = ^vt census: FAIL, SLVT is 66.7% of cells, above 28%$$
 
+# the port controller with the reset of tail_count taken out, from the RTL
+$(NEGATIVE_OUT)/are_port_ctrl.v: rtl/are_port_ctrl.v
+	@mkdir -p $(@D)
+	grep -q "^ *tail_count <= 3'd0;$$" $< || { echo "checks-negative: no tail_count reset in $<"; exit 1; }
+	sed "/^ *tail_count <= 3'd0;$$/d" $< > $@
+
+negative-reset-x: $(NEGATIVE_OUT)/are_port_ctrl.v
 negative-reset-x: check = $(MAKE) --no-print-directory reset-x CHECKS_OUT=$(NEGATIVE_OUT) \
-  RESET_X_REPLACE=tests/bad/are_port_ctrl.v
+  RESET_X_REPLACE=$(NEGATIVE_OUT)/are_port_ctrl.v
 negative-reset-x: failure = ^reset-x: FAIL ctb[0-7]_credit is unknown
 
 negative-scan-flush: $(NEGATIVE_OUT)/are_tile_scan_enable_cut.odb

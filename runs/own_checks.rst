@@ -15,7 +15,7 @@ The bad inputs are the following:
 
 * ``vt_slvt.v`` is a flat netlist of three cells, two of them SLVT.
 * ``are_port_ctrl.v`` stands in for the port controller of the RTL, with the
-  reset of ``tail_count`` removed. The queue count stays unknown, and so do
+  reset of ``tail_count`` removed; make writes it from the RTL with sed. The queue count stays unknown, and so do
   the credits that the ports return.
 * ``are_tile_scan_enable_cut.tcl`` moves the scan enable of the first scan
   flop by name (``gen_lane[0].u_lane.gen_stage_gate[0].u_gate.enable_reg``,
@@ -43,7 +43,7 @@ The bad inputs are the following:
      - ``vt census: PASS, SLVT 0.0% of cells, at most 28%`` for the
        synthesised netlists of both levels
    * - reset simulation
-     - ``tests/bad/are_port_ctrl.v``
+     - ``are_port_ctrl.v`` without the reset of ``tail_count``
      - ``reset-x: FAIL ctb0_credit is unknown at 62.0 ns, cycle 62, after
        power-up``, then ``reset-x: FAIL, 25 failure lines``
      - yes
