@@ -38,6 +38,16 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route.congestion_repair_timing.rpt
+
+# Setup once more on the rerouted wires, keeping the hold buffers. The
+# legaliser made room for the hold buffers by moving others up to 12 um at
+# the tile's crowded south edge, and the input paths through them lost
+# 80 ps (-23.2 ps after setup repair, -105.8 ps after hold repair).
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route.congestion_repair_setup.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
