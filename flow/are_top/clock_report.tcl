@@ -1,16 +1,20 @@
 source flow/openroad.tcl
 source flow/corners.tcl
 source flow/summary.tcl
-source flow/are_top/scenes.tcl
 
 # Clock arrival at the port registers against the mean of every register of
-# the clock, at SS and FF, from a database after the clock tree (the tree
-# stage's by default, CLOCK_REPORT_STAGE=6_final with its parasitics): the
-# port budgets count from that mean, and the plan bounds the offset at 30 ps
-# (review finding R15), and the arrival at each tile's clock pin. Ports reach their registers through buffers,
-# inverters and, after hold repair, the kit's delay cells (HB*), which the
-# placement stage's trace does not pass.
+# the clock, at SS and FF, and at each tile's clock pin, from a database
+# after the clock tree: the tree stage's by default, with the tile views
+# that it was built with, or CLOCK_REPORT_STAGE=6_final with its parasitics
+# and the routed tile's views. The port budgets count from that mean, and
+# the plan bounds the offset at 30 ps (review finding R15). Ports reach
+# their registers through buffers, inverters and, after hold repair, the
+# kit's delay cells (HB*), which the placement stage's trace does not pass.
 set stage [expr {[info exists ::env(CLOCK_REPORT_STAGE)] ? $::env(CLOCK_REPORT_STAGE) : "5_cts"}]
+if {$stage eq "5_cts"} {
+  set tile_view_stage cts
+}
+source flow/are_top/scenes.tcl
 read_db $out/$stage.odb
 load_corners $hold_corners
 read_sdc $sdc

@@ -56,7 +56,8 @@ are_top-check-floorplan: build/are_top/4_place.odb
 
 # clock arrival at the port registers against the register mean (review
 # finding R15), from the tree stage's database
-build/are_top/reports/5_cts.port_arrival.txt: build/are_top/5_cts.odb flow/are_top/clock_report.tcl flow/are_top/bands.tcl
+build/are_top/reports/5_cts.port_arrival.txt: build/are_top/5_cts.odb flow/are_top/clock_report.tcl flow/are_top/bands.tcl \
+    $(TILE_CTS_LIB_SS) $(TILE_CTS_LIB_FF)
 	LEVEL=are_top THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/are_top/clock_report.tcl 2>&1 \
 	  | tee build/are_top/logs/clock_report.log
 are_top-clock-report: build/are_top/reports/5_cts.port_arrival.txt

@@ -1,0 +1,100 @@
+Second route of the tile
+========================
+
+The tile was built again from synthesis with three changes, each asked for
+by the first route (runs 7 to 17):
+
+* The input queue keeps a read pointer for each port (``rtl/are_tile_inq.v``).
+  The single pointer drove 2,560 select gates, and its paths to the T0
+  registers missed setup by 111.8 ps at SS in the first sign-off run. The
+  eight copies stay apart in synthesis, since each copy's next value comes
+  from itself: the netlist holds 40 ``read_select`` registers. The bench
+  passes on both levels and the mutant and coverage checks pass as before
+  (the same four survivors).
+* Signals and the clock route on M2 to M5. M6 holds only the supply straps
+  and their pins, so that the top can route east to west over the tile.
+* The detailed router stops after 16 passes at the latest, and the
+  electrical repair on the global-route wires keeps 20% slew and 10%
+  capacitance margin, since the extracted wires left 18 pins over the slew
+  limit in the first sign-off run.
+
+Run 22: port buffers far from their pins
+----------------------------------------
+
+Placement met timing as in run 3 (WNS -5.7 ps, TNS -48.5 ps, 37,809
+cells, 59.5%), but after the clock tree setup missed by 65.5 ps at SS, on
+the clock gate enables of the input queue::
+
+     1   25.99  205.00  137.42 1202.79 ^ in_push[7] (in)
+     8    7.66   23.27   45.97 1248.76 ^ _55305_/Y (BUFx12f_ASAP7_75t_L)
+     2    3.83   18.33   26.40 1275.16 ^ _55319_/Y (AND2x4_ASAP7_75t_L)
+                 18.64    1.32 1276.49 ^ u_inq.gen_port[7].gen_entry[4].u_gate.u_icg/ENA (ICGx2_ASAP7_75t_R)
+
+The port buffer of ``in_push[7]`` lay at (102.8, 16.5) um, 150 um of
+Manhattan distance from its pin at (0, 68.0) um, so that the port's
+driving cell drove the wire (137 ps). The placement stage now moves every
+port buffer back beside its pin after the electrical repair and keeps the
+port nets from later repair (774 buffers, ``flow/place.tcl``). The run was
+stopped in its global route.
+
+Run 23 and run 26: clock tree and global route
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+   * - placement, run 23
+     - -5.7
+     - -48.5
+     -
+     -
+   * - clock tree, run 22
+     - -65.5
+     - -1,292.3
+     - 13.9
+     - 3.1
+   * - clock tree, run 23
+     - -24.5
+     - -177.3
+     - 18.1
+     - 2.2
+   * - global route, run 23, after hold repair
+     - -105.8
+     - -1,327.1
+     - 19.1
+     - 4.9
+   * - global route, run 26, setup repaired once more
+     - -24.9
+     - -272.7
+     - 19.1
+     - 4.4
+
+The clock tree stage inserted 3,405 hold buffers on 4,012 endpoints, most
+of them tile inputs, whose hold budget is 0 ps against the mean arrival.
+At the global route of run 23 the setup repair reached -23.2 ps, and the
+hold repair that followed (233 buffers) and its legalisation moved cells up
+to 12 um at the crowded south edge, where the port buffers, the hold
+buffers and the queue entries of the contribution inputs meet. An input
+path then lost 80 ps in the detour of one hold buffer::
+
+     1    0.65   15.64   52.41 1192.80 ^ input2032/Y (BUFx2_ASAP7_75t_R)
+     1   10.18   83.22   58.11 1250.91 ^ hold4208/Y (BUFx2_ASAP7_75t_R)
+     1   10.57   87.09   86.00 1336.91 ^ hold4140/Y (BUFx2_ASAP7_75t_R)
+
+The route stage now repairs setup once more after the hold repair, keeping
+the hold buffers (``flow/route.tcl``). Run 23 was stopped in its first
+detailed pass, and run 26 is the route stage again from run 23's tree.
+
+The global route on M2 to M5 had no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              232660        119315           51.28%             0 /  0 /  0
+    M3              346544        144235           41.62%             0 /  0 /  0
+    M4              267439         72641           27.16%             0 /  0 /  0
+    M5              256165         14537            5.67%             0 /  0 /  0
+    Total          1102808        350728           31.80%             0 /  0 /  0

@@ -99,6 +99,7 @@ what the flow builds.
 | `make are_top` | top from synthesis through GDS, with the tile's views (its detailed route does not finish yet, runs/top_route.rst) |
 | `make LEVEL-cts`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | a level up to one stage |
 | `make checks` | the project's own checks |
+| `make checks-negative` | each own check on a bad input from tests/bad/, required to fail with its own failure line |
 | `make flat-timing` | the routed top timed with every tile as its own netlist and parasitics |
 | `make are_top-clock-report` | clock arrival at the top's port registers against the register mean |
 | `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of both levels in build/handoff/ |
