@@ -326,3 +326,68 @@ scratch rerun of the stage that prints the roots' places shows the tree
 builder moving them: all six stand at (425.1, 2.2) um when the tree
 builder starts and near their groups' sinks when it ends, before the
 detailed placement.
+
+Run 25: the tree on the tile's tree-stage views
+-----------------------------------------------
+
+The tree stage now reads the views of the tile's clock tree stage (run 23),
+so that it runs while the tile routes, on the placement of run 25 with its
+waypoints. The tile's insertion delay in those views is 375.1 ps at SS and
+205.9 ps at FF (290.5 ps on average), and every group came within 15 ps of
+the target of 702.7 ps after its second pass. The stage took 69 minutes at
+four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the stage
+     - run 20
+     - run 25
+   * - setup WNS at SS (ps)
+     - -129.9
+     - -108.3
+   * - setup TNS at SS (ps)
+     - -11,167
+     - -9,322
+   * - hold WNS at SS / FF (ps)
+     - -91.3 / -132.7
+     - -85.9 / -113.4
+   * - hold TNS at FF (ps)
+     - -83,509
+     - -76,119
+   * - hold cells inserted
+     - 22,078
+     - 1,787
+   * - cells
+     - 107,448
+     - 101,821
+   * - Vt, RVT / LVT
+     - 65.0% / 35.0%
+     - 73.2% / 26.8%
+
+Hold repair found 13,911 endpoints and stopped after 1,787 cells with the
+warning RSZ-0064 (not every check repaired within the margin), against the
+22,078 cells of run 20; why it stopped so early was not examined in this
+run. The worst hold paths end at the memory wrappers' write address and
+read-pending registers (``g_tile[9].u_rsd_mem.write_addr[6]_reg``,
+-113.4 ps at FF), as in run 20. The worst setup path ends at a macro's
+read address (``g_tile[11].u_rsd_mem.u_ram.u_macro/raddr_in[2]``).
+
+Port arrival against the register mean (``make are_top-clock-report``,
+review finding R15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - SS (mean 919.1 ps)
+     - FF (mean 504.2 ps)
+   * - input, 8,496 registers
+     - -7.1 to +62.4 ps, 1,321 beyond 30 ps
+     - -21.2 to +23.3 ps, met
+   * - west, 1,035 registers
+     - -34.5 to -11.1 ps, 175 beyond 30 ps
+     - -4.3 to +7.6 ps, met
+
+R15 is met at FF and missed at SS in both bands, worse than in run 20
+(input band 397 beyond 30 ps, west band met).
