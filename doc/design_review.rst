@@ -94,7 +94,10 @@ are not built yet are marked so.
      - ``scripts/check_floorplan``, global-route congestion of the placed
        top (runs/top_congestion.rst: the feed band itself has almost no
        overflow; the R3 to R4 channel had 1,042 and 35 once the feed
-       registers stood under their pins)
+       registers stood under their pins). The north-west tiles' data now
+       take a waypoint in the spine, so that they rise in the spine and run
+       west in the feed band (runs/top_route.rst, run 25: 474 overflow after
+       ten rounds of rip-up, against 46,906 without the waypoints)
    * - R8
      - At C1 the 12 um channel between R1 and R2 carried 325 result and 128
        residual wires against about 437 tracks on M4 and M6, and the 776 um
@@ -202,7 +205,8 @@ are not built yet are marked so.
      - serious
      - Feed band about 110 um tall, box enlarged to match.
      - the top's global route, ``scripts/check_floorplan``
-       (runs/top_congestion.rst)
+       (runs/top_congestion.rst, and runs/top_route.rst run 25, where the
+       feed band carries the north-west tiles' data west of the spine)
    * - R20
      - A ring write that arrived in the ring cycles before the core-in-reset
        flag reached the station was answered done and lost.
