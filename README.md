@@ -19,20 +19,20 @@ north-east quarter notched out.
 |---|---|---|---|
 | throughput | 64 elements per cycle | 64 | bench `+test=workload`, signoff bench |
 | latency, contribution port to result port | at most 14 cycles | 13 | bench `+test=workload`, signoff bench |
-| tile clock at placement, SS, scan flops, clock gates, 5% OCV, 30 ps uncertainty | WNS no worse than -50 ps | -5.8 ps, TNS -90.3 ps | runs/ run 3 |
-| top clock at placement, same conditions | WNS no worse than -50 ps | -5.0 ps, TNS -16.4 ps | runs/ run 10 |
-| tile size, synthesised | planned 27,500 cells (limit 52,000) | 36,602 cells, 7,129 flops, 5,160 um2 | runs/ run 3 |
-| tile size, placed | 3:2 at 58% starting utilisation | 121.2 x 81.0 um core, 57.8% start, 59.5% placed, 37,564 cells | runs/ run 3 |
-| top size, synthesised, own logic | planned 17,500 cells (limit 26,000) | 34,157 cells, 16,721 flops, 6,270 um2 | runs/ run 10 |
-| top size, placed | L in a 985.0 x 492.5 um box | 178,421 um2 of cells, tiles and macros, 37% of the box | runs/ run 10 |
-| SLVT share, every level | at most 28% | tile 0%, top 0% after synthesis and placement | runs/ runs 3 and 10, `make vt-census-are_tile vt-census-are_top` |
-| tile clock tree, SS | insertion recorded, registers within the port skew bound | 408.5 ps mean insertion (385.9 to 425.3 ps) after the delay-buffer balance; WNS -22.0 ps after the tree | runs/tile_first_route.rst |
-| tile global route | no overflow | 0 overflow, 30.0% of M2 to M6 used; WNS -31.2 ps, hold +3.0 ps at FF | runs/tile_first_route.rst |
-| top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 20 (after repair): west band -27.4 to +1.7 ps at SS, -4.1 to +9.6 ps at FF, met; input band -20.0 to +18.4 ps at FF, met, -6.6 to +46.5 ps at SS with 397 of 8,497 beyond 30 ps, not met; register mean 841.6 ps at SS, 467.3 ps at FF | runs/top_clock_tree.rst, `make are_top-clock-report` |
-| top after the clock tree, SS and FF | setup and hold met | run 20: setup -129.9 ps (TNS -11,167 ps) at SS, +155.8 ps at FF; hold -91.3 ps at SS and -132.7 ps at FF (TNS -83,509 ps) after 22,078 hold cells (from -318.9 ps, TNS -858 ns); 107,448 cells, 65.0% RVT, 35.0% LVT | build/are_top/5_cts.summary, runs/top_clock_tree.rst |
+| tile clock at placement, SS, scan flops, clock gates, 5% OCV, 30 ps uncertainty | WNS no worse than -50 ps | -5.7 ps, TNS -48.5 ps | runs/ run 23 |
+| top clock at placement, same conditions | WNS no worse than -50 ps | -19.3 ps, TNS -60.3 ps, with 3,072 waypoint buffers | runs/ run 25 |
+| tile size, synthesised | planned 27,500 cells (limit 52,000) | 36,837 cells, 7,164 flops, 5,190 um2 | runs/ run 23 |
+| tile size, placed | 3:2 at 58% starting utilisation | 121.6 x 81.3 um core, 59.5% placed, 37,809 cells | runs/ run 23 |
+| top size, synthesised, own logic | planned 17,500 cells (limit 26,000) | 34,157 cells, 16,721 flops, 6,270 um2 | runs/ run 25 |
+| top size, placed | L in a 985.0 x 492.5 um box | 983.9 x 491.4 um core, 49.4% of it used by cells, tiles and macros (floorplan check) | runs/ run 25 |
+| SLVT share, every level | at most 28% | tile 0%, top 0% after synthesis, placement and the clock tree | runs/ runs 23 and 25, `make vt-census-are_tile vt-census-are_top` |
+| tile clock tree, SS | insertion recorded, registers within the port skew bound | 425.4 ps mean insertion at SS (408.3 to 445.0 ps), 215.9 ps at FF; WNS -24.5 ps, hold +18.1 ps at SS and +2.2 ps at FF after the tree | runs/tile_second_route.rst, run 23 |
+| tile global route | no overflow | 0 overflow on M2 to M5, 31.8% used; WNS -24.9 ps, hold +4.4 ps at FF | runs/tile_second_route.rst, run 26 |
+| top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 25: met at FF (input band -21.2 to +23.3 ps, west band -4.3 to +7.6 ps); not met at SS (input band -7.1 to +62.4 ps, 1,321 of 8,496 beyond 30 ps; west band -34.5 to -11.1 ps, 175 of 1,035 beyond); register mean 919.1 ps at SS, 504.2 ps at FF | runs/top_clock_tree.rst, `make are_top-clock-report` |
+| top after the clock tree, SS and FF | setup and hold met | run 25: setup -108.3 ps (TNS -9,322 ps) at SS, +208.6 ps at FF; hold -85.9 ps at SS and -113.4 ps at FF (TNS -76,119 ps) after 1,787 hold cells, the repair stopped (RSZ-0064); 101,821 cells, 73.2% RVT, 26.8% LVT: not met | build/are_top/5_cts.summary, runs/top_clock_tree.rst |
 | top global route | no overflow | 116,021 without rip-up in run 21, the tiles' M6 blocked only under their own M6 wires and straps (201,759 in run 18 with M6 over the tiles blocked, 724,729 in run 15 with M7 blocked too): not met | runs/top_route.rst |
 | top detailed route | no router violations | run 21: 255,814 violations after the first pass (2 h 59 min at 12 threads), the second pass not finished when this table was written (run 18: 197,092 at 10% of the first pass, stopped) | runs/top_route.rst |
-| coverage of the bench | 90% of lines and branches | 99.56% of lines, 97.86% of branches | `signoff run signoff/are_top.toml --only coverage` |
+| coverage of the bench | 90% of lines and branches | 99.57% of lines, 97.89% of branches, on the RTL with the per-port read pointers | `signoff run signoff/are_top.toml --only coverage` |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile 0.29% VDD, 0.35% VSS (check ir passes); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
 | tile route | no router violations | 146 violations after four passes; WNS -66.5 ps at SS, hold +2.6 ps at FF, extracted | runs/tile_first_route.rst |
