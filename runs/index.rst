@@ -229,6 +229,56 @@ the stage that measures them.
      - 255,814 violations after the first pass
      - not recorded
      - :doc:`top_route`
+   * - 22
+     - are_tile
+     - clock tree, per-port read pointers and routing on M2 to M5; stopped in its global route
+     - -65.5
+     - -1,292
+     - 13.9 SS, 3.1 FF
+     - not run
+     - not run
+     - 6,445.5
+     - :doc:`tile_second_route`
+   * - 23
+     - are_tile
+     - clock tree with the port buffers beside their pins; global route, stopped in the first detailed pass
+     - -105.8 at global route (-24.5 after the tree)
+     - -1,327
+     - 19.1 SS, 4.9 FF
+     - 0
+     - not run
+     - not recorded
+     - :doc:`tile_second_route`
+   * - 24
+     - are_top
+     - placement without waypoints, scratch global routes
+     - -11.7
+     - -69.2
+     - not run
+     - 93,359; 46,906 after ten rounds
+     - not run
+     - not recorded
+     - :doc:`top_route`
+   * - 25
+     - are_top
+     - placement with waypoints, clock tree on the tile's tree-stage views, route stage
+     - -108.3 after the tree (-19.3 placed)
+     - -9,322
+     - -85.9 SS, -113.4 FF
+     - 44,949 without rip-up, 474 after ten rounds (scratch)
+     - see record
+     - 181,718.7 (top's own cells)
+     - :doc:`top_route`, :doc:`top_clock_tree`
+   * - 26
+     - are_tile
+     - route stage with a second setup repair, final, views
+     - -24.9 at global route
+     - -272.7
+     - 19.1 SS, 4.4 FF
+     - 0
+     - see record
+     - see record
+     - :doc:`tile_second_route`
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.
