@@ -44,43 +44,40 @@ Closed: the specification and interface, the reference model with its unit
 tests, the full RTL of both levels, the testbench (eleven runs, all passing
 on the RTL under `signoff run --only bench`), the mutant check (28 of 30 and
 18 of 20 caught; runs/mutants.rst gives the four survivors), bench coverage,
-placement at both levels (the tile at -5.8 ps in run 3, the top at -5.0 ps
-in run 10, at SS with scan flops, clock gates, 5% derate and 30 ps
+placement at both levels (the tile at -5.7 ps in run 23, the top at
+-19.3 ps in run 25, at SS with scan flops, clock gates, 5% derate and 30 ps
 uncertainty), and the project's own checks: the scan flush through every
 chain (`make scan-flush-are_tile scan-flush-are_top`), the four-state reset
 simulation (`make reset-x`), the Vt census (`make vt-census-LEVEL`) and the
-floorplan check (`scripts/check_floorplan.tcl`). The early sign-off runs of
-the placed tile and of the top's synthesised netlist pass.
+floorplan check (`scripts/check_floorplan.tcl`, which both placed levels
+pass). Each of these checks fails on a bad input (`make checks-negative`,
+runs/own_checks.rst). The early sign-off runs of the placed tile and of the
+top's synthesised netlist pass.
 
-Open: routing and sign-off. The tile is routed, streamed out and has its
-routed views (run 13): its detailed route, finished outside make at four
-passes, left 146 router violations, which the sign-off's LVS (10 shorts)
-and routing checks find, and setup misses by 111.8 ps at SS in sign-off
-(66.5 ps in the flow's own extraction) on the input queue's read select.
-Its whole sign-off run with `--record` (run 17) ends SIGNOFF FAIL with 21
-checks passing, among them the gate-level simulation, equivalence,
-crossings, grid, IR, power and clocks; signoff/pending lists its five open
-misses and runs/signoff.csv holds its figures. The top's clock
-distribution now has a root and a tree for each group of sinks
-(`flow/are_top/clock_tree.tcl`): the west band's port registers lie within
-the 30 ps bound at SS and FF, the input band's not yet at SS
-(runs/top_clock_tree.rst). Run 20 repairs hold with the kit's
-delay cells to -91.3 ps at SS and -132.7 ps at FF (from -318.9 ps), the
-rest left at the memory wrappers' registers, which the rest's tree reaches
-last. The tile's abstract now blocks M6 only under the tile's own M6 wires
-and straps, and the top's route draws those as blockages, so that its
-routes cross the tiles on M6 and M7: global overflow 116,021 (run 21,
-against 201,759 in run 18), and the detailed router's first pass completed
-with 255,814 violations, most on M6 and M7 over the tiles; its second pass
-was still running when this was written (runs/top_route.rst). So the
-top has no routed database, GDS or sign-off run yet. `make handoff`
+Open: routing and sign-off. The tile was built again in this pass with a
+read pointer for each input port (the shared one missed setup by 111.8 ps
+in the first sign-off run), its signals and clock on M2 to M5 so that M6
+over the tiles is left to the top, and its port buffers beside their pins
+(runs/tile_second_route.rst). Its global route has no overflow and misses
+setup by 24.9 ps at SS; its detailed route (run 26) was running when this
+was written. The top's north-west tile data now pass a waypoint buffer in
+the spine, so that they run up the spine and west along the feed band
+instead of across tiles 1 and 6; with the tiles' M6 free between their
+straps and rounds of rip-up, the top's global overflow fell from 116,021
+(run 21) to 5,539 in the route stage of run 25 (474 in a scratch route of
+its placement), runs/top_route.rst. The top's tree (run 25) misses setup
+by 108.3 ps at SS and hold by 113.4 ps at FF, and the port registers lie
+within 30 ps of the mean at FF but not at SS (review finding R15,
+runs/top_clock_tree.rst). The top's clock tree and route read the views of
+the tile's clock tree stage, so that they run while the tile routes; its
+final stage reads the routed tile's views. Its detailed route (run 25) was
+running when this was written, so the top has no routed database, GDS or
+sign-off run yet. The tile's last whole sign-off run is run 17 on the
+first route (SIGNOFF FAIL, five rows in signoff/pending). `make handoff`
 collects the hand-off views of both levels; it has run for the tile only.
-`flow/are_top/clock_report.tcl` repeats the port-arrival report at the end
-of `flow/are_top/cts.tcl` (with the delay cells passed), and replaces it at
-the tree stage's next change. Flat timing across the hierarchy has a script (`make flat-timing`)
-that has run on placed stand-ins only. The recovery ECO and the leakage
-report are not run. The design is not signed off, and RTL freeze is not
-declared.
+Flat timing across the hierarchy has a script (`make flat-timing`) that has
+run on placed stand-ins only. The recovery ECO and the leakage report are
+not run. The design is not signed off, and RTL freeze is not declared.
 doc/design_review.rst lists each review finding with the run that covers
 it.
 
