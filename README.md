@@ -30,12 +30,12 @@ north-east quarter notched out.
 | tile global route | no overflow | 0 overflow on M2 to M5, 31.8% used; WNS -24.9 ps, hold +4.4 ps at FF | runs/tile_second_route.rst, run 26 |
 | top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 25: met at FF (input band -21.2 to +23.3 ps, west band -4.3 to +7.6 ps); not met at SS (input band -7.1 to +62.4 ps, 1,321 of 8,496 beyond 30 ps; west band -34.5 to -11.1 ps, 175 of 1,035 beyond); register mean 919.1 ps at SS, 504.2 ps at FF | runs/top_clock_tree.rst, `make are_top-clock-report` |
 | top after the clock tree, SS and FF | setup and hold met | run 25: setup -108.3 ps (TNS -9,322 ps) at SS, +208.6 ps at FF; hold -85.9 ps at SS and -113.4 ps at FF (TNS -76,119 ps) after 1,787 hold cells, the repair stopped (RSZ-0064); 101,821 cells, 73.2% RVT, 26.8% LVT: not met | build/are_top/5_cts.summary, runs/top_clock_tree.rst |
-| top global route | no overflow | 116,021 without rip-up in run 21, the tiles' M6 blocked only under their own M6 wires and straps (201,759 in run 18 with M6 over the tiles blocked, 724,729 in run 15 with M7 blocked too): not met | runs/top_route.rst |
-| top detailed route | no router violations | run 21: 255,814 violations after the first pass (2 h 59 min at 12 threads), the second pass not finished when this table was written (run 18: 197,092 at 10% of the first pass, stopped) | runs/top_route.rst |
+| top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage (474 after ten rounds in a scratch route of the placement), with the tiles on M2 to M5 and the waypoints; 116,021 without rip-up in run 21: not met | runs/top_route.rst |
+| top detailed route | no router violations | run 25 running when this table was written; run 21: 255,814 violations after its first pass | runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.57% of lines, 97.89% of branches, on the RTL with the per-port read pointers | `signoff run signoff/are_top.toml --only coverage` |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile 0.29% VDD, 0.35% VSS (check ir passes); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
-| tile route | no router violations | 146 violations after four passes; WNS -66.5 ps at SS, hold +2.6 ps at FF, extracted | runs/tile_first_route.rst |
+| tile route | no router violations | run 26 running when this table was written (681 violations at 90% of its fourth pass); run 13: 146 left after four passes, WNS -66.5 ps at SS | runs/tile_second_route.rst, runs/tile_first_route.rst |
 | routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile: SIGNOFF FAIL, 21 checks pass (hold +0.06 ps), routing, drc, lvs, slack (-111.8 ps setup at SS) and electrical open in signoff/pending, its figures in runs/signoff.csv; top: not routed, no sign-off run | `signoff run signoff/are_tile.toml --record` (run 17) on run 13 |
 
 ## State
