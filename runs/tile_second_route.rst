@@ -98,3 +98,73 @@ The global route on M2 to M5 had no overflow::
     M4              267439         72641           27.16%             0 /  0 /  0
     M5              256165         14537            5.67%             0 /  0 /  0
     Total          1102808        350728           31.80%             0 /  0 /  0
+
+Run 26: detailed route and final stage
+--------------------------------------
+
+The detailed router reached no violations after its eighth pass, at eight
+threads. The route stage took 2 h 51 min in all (its global route and
+three repairs about 35 minutes), with 218,670 um of wire and 466,423 vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - violations after it
+     - 16,879
+     - 3,620
+     - 2,834
+     - 215
+     - 49
+     - 12
+     - 12
+     - 0
+
+Fill, extraction with the kit's rules and the reports at SS and FF on the
+extracted wires (``build/are_tile/6_final.summary``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+   * - SS, run 26
+     - -55.8
+     - -784.7
+     - 10.3
+   * - FF, run 26
+     - 166.0
+     - 0
+     - 1.2
+   * - SS, run 13
+     - -66.5
+     - -1,597
+     - 14.8
+
+The worst setup path now starts at ``gen_lane[0].u_lane.gen_unpack[0].
+u_unpack.format[1]_reg`` and ends at the T0 registers of every lane: the
+format registers of the lanes' unpack units hold equal values, and
+synthesis merged them into one register with fan-out across the tile, as
+it did with the read pointer before. They need to be kept apart, as the
+top keeps its equal registers (``keep_registers``). The routed tree's
+insertion is 396.2 ps mean at SS (372.7 to 436.1 ps) and 204.1 ps at FF.
+Die 122.634 x 82.35 um, core 121.554 x 81.270 um, 6,512.2 um2 of cells,
+65.9% utilisation, 43,322 cells, 90.3% RVT and 9.7% LVT. No pin is over a
+slew, capacitance or fan-out limit in the final report.
+
+The routed abstract differs from that of the clock tree stage, which the
+top routed with, in one respect: its bloated obstruction on M1 to M5 and
+the implant layers reaches x = 122.537 um against 122.1 um. No shape of the
+tile lies beyond x = 122.1 um in either database; the difference comes from
+the abstract writer's bloat. Top wires in that strip would read as wires in
+the tile's obstruction in sign-off.
