@@ -271,13 +271,13 @@ the stage that measures them.
      - :doc:`top_route`, :doc:`top_clock_tree`
    * - 26
      - are_tile
-     - route stage with a second setup repair, final, views
-     - -24.9 at global route
-     - -272.7
-     - 19.1 SS, 4.4 FF
+     - route stage with a second setup repair, final, GDS, views, hand-off, sign-off
+     - -55.8 extracted (-24.9 at global route)
+     - -784.7
+     - 10.3 SS, 1.2 FF
      - 0
-     - see record
-     - see record
+     - 0 router violations after eight passes
+     - 6,512.2
      - :doc:`tile_second_route`
 
 The project's own checks, each run once on a bad input, are recorded in

@@ -35,7 +35,7 @@ north-east quarter notched out.
 | coverage of the bench | 90% of lines and branches | 99.57% of lines, 97.89% of branches, on the RTL with the per-port read pointers | `signoff run signoff/are_top.toml --only coverage` |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile 0.29% VDD, 0.35% VSS (check ir passes); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
-| tile route | no router violations | run 26 running when this table was written (681 violations at 90% of its fourth pass); run 13: 146 left after four passes, WNS -66.5 ps at SS | runs/tile_second_route.rst, runs/tile_first_route.rst |
+| tile route | no router violations | run 26: none after eight passes; WNS -55.8 ps at SS, hold +1.2 ps at FF, extracted | runs/tile_second_route.rst |
 | routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile: SIGNOFF FAIL, 21 checks pass (hold +0.06 ps), routing, drc, lvs, slack (-111.8 ps setup at SS) and electrical open in signoff/pending, its figures in runs/signoff.csv; top: not routed, no sign-off run | `signoff run signoff/are_tile.toml --record` (run 17) on run 13 |
 
 ## State
@@ -59,8 +59,9 @@ read pointer for each input port (the shared one missed setup by 111.8 ps
 in the first sign-off run), its signals and clock on M2 to M5 so that M6
 over the tiles is left to the top, and its port buffers beside their pins
 (runs/tile_second_route.rst). Its global route has no overflow and misses
-setup by 24.9 ps at SS; its detailed route (run 26) was running when this
-was written. The top's north-west tile data now pass a waypoint buffer in
+setup by 24.9 ps at SS; its detailed route (run 26) ends with no router
+violations, and on the extracted wires it misses setup by 55.8 ps at SS,
+on the lanes' unpack format registers, which synthesis merged into one. The top's north-west tile data now pass a waypoint buffer in
 the spine, so that they run up the spine and west along the feed band
 instead of across tiles 1 and 6; with the tiles' M6 free between their
 straps and rounds of rip-up, the top's global overflow fell from 116,021
@@ -74,7 +75,8 @@ final stage reads the routed tile's views. Its detailed route (run 25) was
 running when this was written, so the top has no routed database, GDS or
 sign-off run yet. The tile's last whole sign-off run is run 17 on the
 first route (SIGNOFF FAIL, five rows in signoff/pending). `make handoff`
-collects the hand-off views of both levels; it has run for the tile only.
+collects the hand-off views of both levels; it has run for the tile only
+(run 26).
 Flat timing across the hierarchy has a script (`make flat-timing`) that has
 run on placed stand-ins only. The recovery ECO and the leakage report are
 not run. The design is not signed off, and RTL freeze is not declared.
