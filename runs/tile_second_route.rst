@@ -168,3 +168,28 @@ the implant layers reaches x = 122.537 um against 122.1 um. No shape of the
 tile lies beyond x = 122.1 um in either database; the difference comes from
 the abstract writer's bloat. Top wires in that strip would read as wires in
 the tile's obstruction in sign-off.
+
+Sign-off of run 26
+------------------
+
+``signoff run signoff/are_tile.toml --record`` on run 26. The checks that
+had ended at this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, placement, structure, design, grid, crossings, equiv,
+       rtl, bench, coverage, parasitics, corners, power, ir
+     - pass
+   * - lvs, routing, electrical
+     - pass on their own items; each failed only because its pending row
+       (from run 17) no longer had a miss, and the rows are removed
+   * - slack
+     - setup at SS in func mode -79.1 ps, 50 of 14,408 endpoints, from
+       ``gen_lane[0].u_lane.gen_unpack[0].u_unpack.format[1]_reg`` to
+       ``gen_lane[3].u_lane.t0_exponent[17]_reg``; hold met
+
+The remaining checks (among them drc, gatesim and clocks) were still
+running, so the drc row of signoff/pending still holds run 17's figure.
