@@ -276,7 +276,7 @@ the stage that measures them.
      - -784.7
      - 10.3 SS, 1.2 FF
      - 0
-     - 0 router violations after eight passes
+     - 0 router violations after eight passes; sign-off: slack open (-79.1 ps), every other check passes
      - 6,512.2
      - :doc:`tile_second_route`
 

@@ -46,3 +46,25 @@ The four survivors:
 * 10 holds the clock-gate enable of element 36's result register open. The
   register then reloads 0 where it would otherwise hold 0, so no port
   changes after reset. This one was argued, not proved.
+
+Draws on the RTL with the per-port read pointers
+------------------------------------------------
+
+With the queue's read pointers changed, both levels draw their mutants
+anew. The top's check (``--only mutants``) caught 28 of 30 and 18 of 20,
+with survivors 7 and 10 as above, 105, and 107, which sticks bit 3 of slot
+107's age input at 1, of the same kind as 103 and 105. Neither 107 nor the
+tile's survivors below has had a proof or an argument yet; each stays a
+listed weakness until a test catches it or a proof shows it equal.
+
+The tile's whole sign-off run (run 26) draws from the tile's modules alone
+and passed its mutant check with four survivors:
+
+* 25 sticks ``~flush_keep`` at 1 in the overflow test of lane 3's
+  stochastic rounding (``rtl/are_sround.v``, line 48).
+* 30 inverts bit 14 of ``normalized`` in the kept difference of lane 3's
+  rounding (line 96).
+* 99 inverts ``valid[8]`` in the residual enable of lane 0
+  (``rtl/are_tile_ctrl.v``, line 65).
+* 111 sticks ``valid[6] | valid[7]`` at 1 in the result enable of lane 0
+  (line 63), the tile's form of survivor 10.

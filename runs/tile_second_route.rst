@@ -172,8 +172,8 @@ the tile's obstruction in sign-off.
 Sign-off of run 26
 ------------------
 
-``signoff run signoff/are_tile.toml --record`` on run 26. The checks that
-had ended at this record:
+``signoff run signoff/are_tile.toml --record`` on run 26 took 52 minutes at
+four threads:
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ had ended at this record:
    * - lock, size, placement, structure, design, grid, crossings, equiv,
        rtl, bench, coverage, parasitics, corners, power, ir
      - pass
-   * - lvs, routing, electrical
+   * - lvs, routing, electrical, drc
      - pass on their own items; each failed only because its pending row
        (from run 17) no longer had a miss, and the rows are removed
    * - slack
@@ -191,5 +191,10 @@ had ended at this record:
        ``gen_lane[0].u_lane.gen_unpack[0].u_unpack.format[1]_reg`` to
        ``gen_lane[3].u_lane.t0_exponent[17]_reg``; hold met
 
-The remaining checks (among them drc, gatesim and clocks) were still
-running, so the drc row of signoff/pending still holds run 17's figure.
+The run ended SIGNOFF FAIL with 21 checks passing, among them drc (3 of 4
+items; 13,422 markers in the 12 rules that stock blocks break too are not
+judged), gatesim, clocks, sdc, constrained, exceptions and mutants. lvs,
+routing, electrical and drc failed only on their stale pending rows, which
+are removed, so slack is the one open check. Its figures are in
+runs/signoff.csv (cell area 6,476.9 um2, power 22.3 mW, setup -79.1 ps,
+hold +0.7 ps).

@@ -34,9 +34,9 @@ north-east quarter notched out.
 | top detailed route | no router violations | run 25 running when this table was written; run 21: 255,814 violations after its first pass | runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.57% of lines, 97.89% of branches, on the RTL with the per-port read pointers | `signoff run signoff/are_top.toml --only coverage` |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.29% VDD, 0.35% VSS (check ir passes); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
+| static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 26); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
 | tile route | no router violations | run 26: none after eight passes; WNS -55.8 ps at SS, hold +1.2 ps at FF, extracted | runs/tile_second_route.rst |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile: SIGNOFF FAIL, 21 checks pass (hold +0.06 ps), routing, drc, lvs, slack (-111.8 ps setup at SS) and electrical open in signoff/pending, its figures in runs/signoff.csv; top: not routed, no sign-off run | `signoff run signoff/are_tile.toml --record` (run 17) on run 13 |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 26: SIGNOFF FAIL with 21 checks passing, among them routing, drc, lvs, electrical, hold (+0.7 ps), gatesim, equivalence and IR; slack open (setup -79.1 ps at SS, 50 endpoints) in signoff/pending, figures in runs/signoff.csv; top: not routed, no sign-off run | `signoff run signoff/are_tile.toml --record` on run 26 |
 
 ## State
 
@@ -73,8 +73,8 @@ runs/top_clock_tree.rst). The top's clock tree and route read the views of
 the tile's clock tree stage, so that they run while the tile routes; its
 final stage reads the routed tile's views. Its detailed route (run 25) was
 running when this was written, so the top has no routed database, GDS or
-sign-off run yet. The tile's last whole sign-off run is run 17 on the
-first route (SIGNOFF FAIL, five rows in signoff/pending). `make handoff`
+sign-off run yet. The tile's whole sign-off run on run 26 ends SIGNOFF FAIL with slack
+its one open check (setup -79.1 ps at SS), listed in signoff/pending. `make handoff`
 collects the hand-off views of both levels; it has run for the tile only
 (run 26).
 Flat timing across the hierarchy has a script (`make flat-timing`) that has
