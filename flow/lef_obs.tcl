@@ -75,8 +75,26 @@ proc write_text {path text} {
   close $handle
 }
 
-# Abstract of a block that blocks each layer that it uses whole, except M6,
-# which it blocks only under its own shapes, rectangle by rectangle.
+# the layers named in the OBS section
+proc obstruction_layers {lef_text} {
+  set layers {}
+  set in_obs 0
+  foreach line [split $lef_text "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      lappend layers $layer
+    }
+  }
+  return $layers
+}
+
+# Abstract of a block that blocks each layer that it uses over its whole
+# outline, except M6, which it blocks only under its own shapes, rectangle
+# by rectangle. The writer's own bloat reaches 122.1 um on the placed tile
+# and 122.537 um on the routed one; the outline is the same for both.
 proc write_abstract_precise_m6 {path scratch} {
   file mkdir $scratch
   write_abstract_lef -bloat_occupied_layers $scratch/bloated.lef
@@ -85,5 +103,14 @@ proc write_abstract_precise_m6 {path scratch} {
   if {![llength $m6]} {
     error "abstract: the detailed abstract has no M6 obstruction"
   }
-  write_text $path [replace_obstruction [read_text $scratch/bloated.lef] M6 $m6]
+  set text [read_text $scratch/bloated.lef]
+  if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> width height]} {
+    error "abstract: no SIZE in the bloated abstract"
+  }
+  foreach layer [obstruction_layers $text] {
+    if {$layer ne "M6"} {
+      set text [replace_obstruction $text $layer [list "     RECT  0 0 $width $height ;"]]
+    }
+  }
+  write_text $path [replace_obstruction $text M6 $m6]
 }

@@ -162,12 +162,14 @@ Die 122.634 x 82.35 um, core 121.554 x 81.270 um, 6,512.2 um2 of cells,
 65.9% utilisation, 43,322 cells, 90.3% RVT and 9.7% LVT. No pin is over a
 slew, capacitance or fan-out limit in the final report.
 
-The routed abstract differs from that of the clock tree stage, which the
-top routed with, in one respect: its bloated obstruction on M1 to M5 and
-the implant layers reaches x = 122.537 um against 122.1 um. No shape of the
-tile lies beyond x = 122.1 um in either database; the difference comes from
-the abstract writer's bloat. Top wires in that strip would read as wires in
-the tile's obstruction in sign-off.
+The routed abstract first differed from that of the clock tree stage, which
+the top routes with, in one respect: its bloated obstruction on M1 to M5
+and the implant layers reached x = 122.537 um against 122.1 um. No shape of
+the tile lies beyond x = 122.1 um in either database; the difference came
+from the abstract writer's bloat. Both abstracts now block those layers
+over the whole outline (122.634 x 82.35 um), and the two files are
+identical; the timing views were written again and came out byte-identical.
+The top's route of run 25 had started with the earlier abstract.
 
 Sign-off of run 26
 ------------------
