@@ -152,11 +152,11 @@ extracted wires (``build/are_tile/6_final.summary``):
      - 14.8
 
 The worst setup path now starts at ``gen_lane[0].u_lane.gen_unpack[0].
-u_unpack.format[1]_reg`` and ends at the T0 registers of every lane: the
-format registers of the lanes' unpack units hold equal values, and
-synthesis merged them into one register with fan-out across the tile, as
-it did with the read pointer before. They need to be kept apart, as the
-top keeps its equal registers (``keep_registers``). The routed tree's
+u_unpack.format[1]_reg`` and ends at the T0 registers of every lane. The
+netlist names the register after one of its loads, but in the RTL it is the
+tile control's ``issued_format``, which drives the format input of all 32
+unpack units (``unpack_format``), so it has the same kind of fan-out as the
+shared read pointer had. A copy for each lane would split it. The routed tree's
 insertion is 396.2 ps mean at SS (372.7 to 436.1 ps) and 204.1 ps at FF.
 Die 122.634 x 82.35 um, core 121.554 x 81.270 um, 6,512.2 um2 of cells,
 65.9% utilisation, 43,322 cells, 90.3% RVT and 9.7% LVT. No pin is over a

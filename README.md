@@ -61,7 +61,7 @@ over the tiles is left to the top, and its port buffers beside their pins
 (runs/tile_second_route.rst). Its global route has no overflow and misses
 setup by 24.9 ps at SS; its detailed route (run 26) ends with no router
 violations, and on the extracted wires it misses setup by 55.8 ps at SS,
-on the lanes' unpack format registers, which synthesis merged into one. The top's north-west tile data now pass a waypoint buffer in
+on the tile control's format register, which drives all 32 unpack units. The top's north-west tile data now pass a waypoint buffer in
 the spine, so that they run up the spine and west along the feed band
 instead of across tiles 1 and 6; with the tiles' M6 free between their
 straps and rounds of rip-up, the top's global overflow fell from 116,021
