@@ -34,7 +34,7 @@ module are_tile #(
 
   // control
   wire             pop;
-  wire [1:0]       unpack_format;
+  wire [2*LANES-1:0] unpack_format;
   wire [1:0]       normalize_format;
   wire [7:0]       stage_enable;
   wire             result_enable;
@@ -107,7 +107,7 @@ module are_tile #(
         .tile_id          (tile_index),
         .head             (lane_head),
         .residual_in      (rsd_rdata[16*l +: 16]),
-        .unpack_format    (unpack_format),
+        .unpack_format    (unpack_format[2*l +: 2]),
         .normalize_format (normalize_format),
         .stage_enable     (stage_enable),
         .result_enable    (result_enable),

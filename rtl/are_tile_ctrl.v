@@ -9,7 +9,7 @@ module are_tile_ctrl #(
   input  wire [1:0]       cfg_lane,
   input  wire [31:0]      cfg_seed,
   output wire             pop,
-  output wire [1:0]       unpack_format,
+  output wire [2*LANES-1:0] unpack_format,
   output wire [1:0]       normalize_format,
   output wire [7:0]       stage_enable,
   output wire             result_enable,
@@ -46,15 +46,20 @@ module are_tile_ctrl #(
   reg [1:0]  load_lane;
   reg [31:0] load_seed;
 
+  // The unpack units take the format from a copy for each lane: one
+  // register for all 32 units missed setup at SS by 79 ps after routing.
+  reg [2*LANES-1:0] lane_format;
+
   always @(posedge clk) begin
     issued_format <= issue_format;
+    lane_format <= {LANES{issue_format}};
     format_pipe <= {format_pipe[9:0], issued_format};
     load_lane <= cfg_lane;
     load_seed <= cfg_seed;
   end
 
   assign pop = issued;
-  assign unpack_format = issued_format;
+  assign unpack_format = lane_format;
   assign normalize_format = format_pipe[11:10];
 
   // clock gate enables, each stage opened by the valid of the stage before it

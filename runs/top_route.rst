@@ -396,3 +396,38 @@ up to 30 rounds. The top's clock tree and route stages read the views of
 the tile's clock tree stage, whose abstract is drawn like the routed one,
 so that they run while the tile routes; the final stage reads the routed
 tile's views.
+
+Run 25, route stage
+~~~~~~~~~~~~~~~~~~~
+
+The stage took the tiles' tree-stage abstract and the clock tree of run 25.
+Global route with the clock rules off, 30 rounds of rip-up (about 75
+minutes, the later rounds five to seven minutes each)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             5377740       1377922           25.62%             4 /  2 / 346
+    M3             6774629       2130761           31.45%             1 /  6 / 1482
+    M4             5320849        964996           18.14%             5 /  2 / 664
+    M5             5113342        665078           13.01%             1 /  6 / 1393
+    M6             4870183        418519            8.59%             5 /  2 / 563
+    M7             6315805        627623            9.94%             2 /  5 / 1091
+    Total         33772548       6184899           18.31%            18 / 23 / 5539
+
+More than on the placed database (474 after ten rounds), since the tree
+and its hold cells came in between. The detailed router's first pass, at
+12 threads, took 1 h 52 min and left 55,293 violations, against 255,814
+after 2 h 59 min in run 21, with 3,538 mm of wire and 1,157,256 vias::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1508      0   1414      0    185      0    174      0
+    EOL                  0   1185      0   1414      0   1255      0    537      0    115      0     64
+    Metal Spacing       33   1017      0   2101      0    695      0    885      0   1555      0     78
+    Recheck             26   3352      0   2414      0   1341      0    621      0    367      0     56
+    Short                0   4100    380   2962    122   2265    174   1181     37    530     38    157
+    eolKeepOut           0   5571      0   4475      0   6977      0   2921      0    806      0    205
+
+M6 and M7 now hold 7% of them (41% in run 21); most lie on M2 to M4. The
+second and third passes were running when this record was written, and the
+stage writes its database only after the last, so the top still has no
+routed database. Since then the tiles' abstract has changed (the whole
+outline blocked on M1 to M5), so make reruns the stage.

@@ -9,6 +9,11 @@ set adder_map +/choices/kogge-stone.v
 # uncertainty, the 5% derate and about 80 ps of placed wire
 set abc_delay_ps 780
 
+# The lanes' copies of the issued format hold equal values, and synthesis
+# would merge them into the one register they replace (the module takes a
+# parameter, so its name carries a prefix and a suffix).
+set keep_registers {*are_tile_ctrl*/w:lane_format}
+
 # floorplan
 set utilisation 0.58
 set aspect 1.5
