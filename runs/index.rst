@@ -261,12 +261,12 @@ the stage that measures them.
      - :doc:`top_route`
    * - 25
      - are_top
-     - placement with waypoints, clock tree on the tile's tree-stage views, route stage
+     - placement with waypoints, clock tree on the tile's tree-stage views, route stage stopped in the second detailed pass
      - -108.3 after the tree (-19.3 placed)
      - -9,322
      - -85.9 SS, -113.4 FF
-     - 44,949 without rip-up, 474 after ten rounds (scratch)
-     - see record
+     - 5,539 after 30 rounds (474 after ten rounds on the placement, scratch)
+     - 55,293 violations after the first pass
      - 181,718.7 (top's own cells)
      - :doc:`top_route`, :doc:`top_clock_tree`
    * - 26

@@ -156,7 +156,10 @@ u_unpack.format[1]_reg`` and ends at the T0 registers of every lane. The
 netlist names the register after one of its loads, but in the RTL it is the
 tile control's ``issued_format``, which drives the format input of all 32
 unpack units (``unpack_format``), so it has the same kind of fan-out as the
-shared read pointer had. A copy for each lane would split it. The routed tree's
+shared read pointer had. The tile control now keeps a copy for each lane
+(``lane_format``), kept apart in synthesis by ``keep_registers``; a scratch
+synthesis holds the eight registers (7,170 flops against 7,164), and the
+bench passes on both levels. The tile has not been built again with it. The routed tree's
 insertion is 396.2 ps mean at SS (372.7 to 436.1 ps) and 204.1 ps at FF.
 Die 122.634 x 82.35 um, core 121.554 x 81.270 um, 6,512.2 um2 of cells,
 65.9% utilisation, 43,322 cells, 90.3% RVT and 9.7% LVT. No pin is over a

@@ -427,7 +427,7 @@ after 2 h 59 min in run 21, with 3,538 mm of wire and 1,157,256 vias::
     eolKeepOut           0   5571      0   4475      0   6977      0   2921      0    806      0    205
 
 M6 and M7 now hold 7% of them (41% in run 21); most lie on M2 to M4. The
-second and third passes were running when this record was written, and the
-stage writes its database only after the last, so the top still has no
-routed database. Since then the tiles' abstract has changed (the whole
-outline blocked on M1 to M5), so make reruns the stage.
+run was then stopped in its second pass, since the tiles' abstract (the
+whole outline now blocked on M1 to M5) and the tile's RTL had changed
+under it; the stage writes its database only after the last pass, so the
+top still has no routed database.

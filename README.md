@@ -31,7 +31,7 @@ north-east quarter notched out.
 | top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 25: met at FF (input band -21.2 to +23.3 ps, west band -4.3 to +7.6 ps); not met at SS (input band -7.1 to +62.4 ps, 1,321 of 8,496 beyond 30 ps; west band -34.5 to -11.1 ps, 175 of 1,035 beyond); register mean 919.1 ps at SS, 504.2 ps at FF | runs/top_clock_tree.rst, `make are_top-clock-report` |
 | top after the clock tree, SS and FF | setup and hold met | run 25: setup -108.3 ps (TNS -9,322 ps) at SS, +208.6 ps at FF; hold -85.9 ps at SS and -113.4 ps at FF (TNS -76,119 ps) after 1,787 hold cells, the repair stopped (RSZ-0064); 101,821 cells, 73.2% RVT, 26.8% LVT: not met | build/are_top/5_cts.summary, runs/top_clock_tree.rst |
 | top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage (474 after ten rounds in a scratch route of the placement), with the tiles on M2 to M5 and the waypoints; 116,021 without rip-up in run 21: not met | runs/top_route.rst |
-| top detailed route | no router violations | run 25 running when this table was written; run 21: 255,814 violations after its first pass | runs/top_route.rst |
+| top detailed route | no router violations | run 25: 55,293 violations after the first pass (1 h 52 min at 12 threads), stopped in the second pass; run 21: 255,814 after its first pass | runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.57% of lines, 97.89% of branches, on the RTL with the per-port read pointers | `signoff run signoff/are_top.toml --only coverage` |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 26); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
@@ -61,7 +61,9 @@ over the tiles is left to the top, and its port buffers beside their pins
 (runs/tile_second_route.rst). Its global route has no overflow and misses
 setup by 24.9 ps at SS; its detailed route (run 26) ends with no router
 violations, and on the extracted wires it misses setup by 55.8 ps at SS,
-on the tile control's format register, which drives all 32 unpack units. The top's north-west tile data now pass a waypoint buffer in
+on the tile control's format register, which drives all 32 unpack units;
+the RTL now keeps a copy for each lane, and the tile has not been built
+again with it. The top's north-west tile data now pass a waypoint buffer in
 the spine, so that they run up the spine and west along the feed band
 instead of across tiles 1 and 6; with the tiles' M6 free between their
 straps and rounds of rip-up, the top's global overflow fell from 116,021
@@ -71,9 +73,10 @@ by 108.3 ps at SS and hold by 113.4 ps at FF, and the port registers lie
 within 30 ps of the mean at FF but not at SS (review finding R15,
 runs/top_clock_tree.rst). The top's clock tree and route read the views of
 the tile's clock tree stage, so that they run while the tile routes; its
-final stage reads the routed tile's views. Its detailed route (run 25) was
-running when this was written, so the top has no routed database, GDS or
-sign-off run yet. The tile's whole sign-off run on run 26 ends SIGNOFF FAIL with slack
+final stage reads the routed tile's views. Its detailed route (run 25)
+left 55,293 violations after the first pass, against 255,814 in run 21, and
+was stopped in its second pass when the tile's abstract and RTL changed,
+so the top has no routed database, GDS or sign-off run yet. The tile's whole sign-off run on run 26 ends SIGNOFF FAIL with slack
 its one open check (setup -79.1 ps at SS), listed in signoff/pending. `make handoff`
 collects the hand-off views of both levels; it has run for the tile only
 (run 26).
