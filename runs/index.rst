@@ -279,6 +279,16 @@ the stage that measures them.
      - 0 router violations after eight passes; sign-off: slack open (-79.1 ps), every other check passes
      - 6,512.2
      - :doc:`tile_second_route`
+   * - 27
+     - are_tile
+     - clock tree, with a copy of the issued format for each lane
+     - -22.5
+     - -96.5
+     - 11.4 SS, 4.5 FF
+     - not run
+     - not run
+     - not recorded
+     - :doc:`tile_second_route`
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

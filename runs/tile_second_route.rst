@@ -203,3 +203,34 @@ routing, electrical and drc failed only on their stale pending rows, which
 are removed, so slack is the one open check. Its figures are in
 runs/signoff.csv (cell area 6,476.9 um2, power 22.3 mW, setup -79.1 ps,
 hold +0.7 ps).
+
+Run 27: the lane copies of the format
+-------------------------------------
+
+The tile built again from synthesis with the lane copies, up to its clock
+tree, as a first check of the change. The core grew to 121.662 x 81.270 um
+(37,947 placed cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - hold SS / FF (ps)
+   * - placement, run 27
+     - -7.9
+     - -47.8
+     -
+   * - clock tree, run 27
+     - -22.5
+     - -96.5
+     - 11.4 / 4.5
+   * - clock tree, run 23
+     - -24.5
+     - -177.3
+     - 18.1 / 2.2
+
+The worst path after the tree is again ``in_push[7]`` to the input queue's
+clock gate enables. The route, final stage and sign-off of run 27 have not
+run.

@@ -32,7 +32,7 @@ north-east quarter notched out.
 | top after the clock tree, SS and FF | setup and hold met | run 25: setup -108.3 ps (TNS -9,322 ps) at SS, +208.6 ps at FF; hold -85.9 ps at SS and -113.4 ps at FF (TNS -76,119 ps) after 1,787 hold cells, the repair stopped (RSZ-0064); 101,821 cells, 73.2% RVT, 26.8% LVT: not met | build/are_top/5_cts.summary, runs/top_clock_tree.rst |
 | top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage (474 after ten rounds in a scratch route of the placement), with the tiles on M2 to M5 and the waypoints; 116,021 without rip-up in run 21: not met | runs/top_route.rst |
 | top detailed route | no router violations | run 25: 55,293 violations after the first pass (1 h 52 min at 12 threads), stopped in the second pass; run 21: 255,814 after its first pass | runs/top_route.rst |
-| coverage of the bench | 90% of lines and branches | 99.57% of lines, 97.89% of branches, on the RTL with the per-port read pointers | `signoff run signoff/are_top.toml --only coverage` |
+| coverage of the bench | 90% of lines and branches | 99.57% of lines, 97.89% of branches, on the RTL with the per-port read pointers and the lane copies of the format | `signoff run signoff/are_top.toml --only coverage` |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 26); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
 | tile route | no router violations | run 26: none after eight passes; WNS -55.8 ps at SS, hold +1.2 ps at FF, extracted | runs/tile_second_route.rst |
@@ -62,8 +62,8 @@ over the tiles is left to the top, and its port buffers beside their pins
 setup by 24.9 ps at SS; its detailed route (run 26) ends with no router
 violations, and on the extracted wires it misses setup by 55.8 ps at SS,
 on the tile control's format register, which drives all 32 unpack units;
-the RTL now keeps a copy for each lane, and the tile has not been built
-again with it. The top's north-west tile data now pass a waypoint buffer in
+the RTL now keeps a copy for each lane, and the tile built again with it
+reaches -22.5 ps after its tree (run 27), not yet routed. The top's north-west tile data now pass a waypoint buffer in
 the spine, so that they run up the spine and west along the feed band
 instead of across tiles 1 and 6; with the tiles' M6 free between their
 straps and rounds of rip-up, the top's global overflow fell from 116,021
