@@ -40,7 +40,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out/6_final.v
 
-# extraction, one set of rules for every corner
+# extraction, one set of rules for every corner, with the kit's cut
+# resistances
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $out/6_final.spef

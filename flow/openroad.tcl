@@ -30,4 +30,20 @@ proc set_wire_parasitics {} {
   }
   set_wire_rc -signal -layer M3
   set_wire_rc -clock -layer M5
+  foreach {cut resistance} $::cut_resistances {
+    set_layer_rc -via $cut -resistance [expr {$resistance / 1000.0}]
+  }
+}
+
+# Resistance of one cut (ohm), from the kit's extraction correlation. The
+# sign-off extraction gives the cut layers these values before it extracts,
+# while the technology LEF's own are lower; the final stage's extraction
+# without them read the tile's worst path 23 ps better than the sign-off did
+# (-55.8 ps against -79.1 ps, run 26).
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+proc set_cut_resistances {} {
+  set tech [ord::get_db_tech]
+  foreach {cut resistance} $::cut_resistances {
+    [$tech findLayer $cut] setResistance $resistance
+  }
 }

@@ -32,8 +32,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route.congestion_repair_design.rpt
 
+# Setup is repaired with a margin of 10 ps over the global-route estimate,
+# which read run 26's worst path 31 ps better than its extracted wires.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 10
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
@@ -44,7 +46,7 @@ global_route -end_incremental -congestion_report_file $reports/5_route.congestio
 # the tile's crowded south edge, and the input paths through them lost
 # 80 ps (-23.2 ps after setup repair, -105.8 ps after hold repair).
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route.congestion_repair_setup.rpt

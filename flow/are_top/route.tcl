@@ -93,13 +93,16 @@ puts "route: $tiles tiles on their routing abstract, [llength $m6_rects] M6 rect
 # rules come off first, since with them every round ended by taking the rule
 # off one more clock net and starting again. On the placed top without the
 # waypoints, ten rounds took the overflow from 93,359 to 46,906, all of it
-# left over tiles 1 and 6.
+# left over tiles 1 and 6. With the waypoints, ten rounds on the placed top
+# left 474 in a scratch route, while thirty in run 25's route stage took
+# 1 h 26 min and left 5,539 (at most 6 in any cell, 18% of the resources in
+# use): ten rounds, and the detailed router takes the rest.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $reports/5_route.congestion.rpt -verbose
 write_guides $out/5_route.guide
 
