@@ -29,17 +29,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # contributions
-set_input_delay {*}$outside -max 600 [get_ports {ctb_data[*]}]
+set_input_delay {*}$outside -max 600 [get_ports {ctb_data[*] in_push[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {ctb_data[*] in_push[*]}]
-
-# A push enables one entry clock gate of each of its queue's five entries.
-# Those gates take the clock about 160 ps before the registers' mean and
-# need about 62 ps of setup at SS, and a west-edge push crosses the tile to
-# its queue, so 400 ps inside was 22.5 ps short after the clock tree (run
-# 27). The push's budget outside is 520 ps: its top register is a feed or
-# control register, and the top's own timing, which reads the tile's
-# Liberty view, holds the whole path.
-set_input_delay {*}$outside -max 520 [get_ports {in_push[*]}]
 
 # issue, reset and seed control
 set control [get_ports {rst_n tile_id[*] issue issue_fmt[*] cfg_valid cfg_lane[*] cfg_seed[*]}]
