@@ -2,12 +2,13 @@
 # on the RTL of both levels with the mutants, the tile's flow through
 # placement, the early sign-off run of each level, the floorplan targets
 # held on the placed tile, and the project's own checks: the four-state
-# reset simulation, the Vt census of both synthesised netlists and the scan
-# flush through the placed tile's chains.
+# reset simulation, the Vt census of both synthesised netlists, the scan
+# flush through the placed tile's chains and the proofs for the surviving
+# mutants.
 CI_OUT := build/ci
 
-ci: ci-model ci-function ci-early ci-floorplan ci-checks
-.PHONY: ci ci-model ci-function ci-early ci-floorplan ci-checks
+ci: ci-model ci-function ci-early ci-floorplan ci-checks ci-proofs
+.PHONY: ci ci-model ci-function ci-early ci-floorplan ci-checks ci-proofs
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -26,3 +27,6 @@ ci-floorplan: build/are_tile/4_place.odb
 
 ci-checks: build/are_tile/4_place.odb build/are_top/1_synth.v
 	$(MAKE) reset-x vt-census-are_tile vt-census-are_top scan-flush-are_tile
+
+ci-proofs:
+	$(MAKE) mutant-proofs PROOFS_OUT=$(CI_OUT)/proofs

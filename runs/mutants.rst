@@ -68,3 +68,194 @@ and passed its mutant check with four survivors:
   (``rtl/are_tile_ctrl.v``, line 65).
 * 111 sticks ``valid[6] | valid[7]`` at 1 in the result enable of lane 0
   (line 63), the tile's form of survivor 10.
+
+Survivors answered by a test or a proof
+---------------------------------------
+
+The tile's check, run again on the unchanged sources (``signoff run
+signoff/are_tile.toml --only mutants``), set mutant 12 aside by rule (a
+clock gate's test pin stuck at 0) and drew another in its place, so the
+draw moved from run 26's. It caught 29 of 30 and 18 of 20, with survivors
+26 (the change that run 26 numbered 25), 99 and 111. Run 26's mutant 30 was
+not drawn this time. The top's figures before this change are those of the
+per-port read pointers above, not run again.
+
+Flush probes
+~~~~~~~~~~~~
+
+Mutant 26 sticks ``~flush_keep`` at 1 in ``over_same``. It shows when an
+FP8 sum lies at least one exponent below the smallest normal, so that its
+10-bit exponent is negative and, read unsigned, above every limit, and the
+stochastic rounding goes up without a carry. The mutant then flags an
+overflow and kills the residual, where the result must be flushed to zero
+with the whole sum carried on. No test made such a sum. FP8 operands lie on
+a grid of 2^-9 (E4M3) or 2^-16 (E5M2), so a flushed sum of operands alone
+has no bits below the kept ones, and every residual probe started from a
+zero residual.
+
+``formats`` now ends its residual probes with flush probes on slots 0 to
+11. A BF16 chunk of 16 + r nearly always rounds to 16, which leaves r as
+the slot's residual. An FP8 chunk of two operands at the smallest normal
+exponent then sums to 2^-8 (E4M3) or 2^-16 (E5M2), one exponent below the
+smallest normal, and a zero chunk shows the residual carried on. The
+residuals are 3780 and 39ff before an E4M3 chunk and 3380 and 367f before
+an E5M2 chunk. The first of each pair is a tie in the residual's rounding
+to nearest even, and the second has eight ones under the kept bits, so the
+rounding goes up. The count of overflows is read after the probes.
+
+The runs of ones catch mutant 26 (``+test=formats``: "expected 3b90 seen
+0000" on the zero chunk of slot 1). The ties catch run 26's mutant 30 (bit
+14 of ``normalized`` inverted in the kept difference), which the present
+draw does not hold, so it was checked on a copy of the RTL with that change
+in every lane: "expected 3b80 seen 3b81". The bench still passes with no
+mutant, and its eleven runs take 15.8 s together.
+
+Proofs
+~~~~~~
+
+The other survivors change no port of the top, so each has a Yosys proof
+instead of a test. ``tests/proofs/mutants.py`` writes the mutated copies
+from ``rtl/``, ``tests/proofs/top_paths.sv`` is the model for the control
+survivors, and ``make mutant-proofs`` runs them all (``flow/proofs.mk``).
+Every good run has a run on a change that does show, which must fail.
+
+107, like 105, sticks a bit of a slot's age at 1 on the hold input of its
+counter, which is selected only at 127, where every bit is already 1. A
+copy of ``are_sequencer`` whose slot 107 holds ``age | 7'd8`` (slot 60 and
+``age | 7'd2`` for 105) is equal to the RTL by ``equiv_simple -seq 5``,
+``equiv_induct -seq 5`` and ``equiv_status -assert``. With ``age & ~7'd8``
+the proof fails on ``g_slot[107].age[3]``, and with ``age & ~7'd2`` on
+``g_slot[60].age[1]``.
+
+111 of the tile and 10 of the top hold lane 0's result register open. The
+register then reloads 0 where it would have held a value, and it can hold
+a value only after a tile reset of exactly one cycle that meets a chunk at
+its rounding stage. The tile's ports show that, but the interface keeps
+``rst_n`` low for eight cycles at least, and with a ``core_reset`` of two
+cycles or more the tile's ports are proven equal. Even after a one-cycle
+reset the held value never leaves the top. The mid-way register takes it
+only while ``test_mode`` is high, and it is loaded again before the next
+``west_load`` or chunk that the counters take. This is proven with
+``core_reset`` free.
+
+99 inverts ``valid[8]`` in lane 0's residual enable. The register then
+keeps the last residual on ``rsd_wdata`` after a burst instead of clearing
+it, a real difference at the tile's port in normal operation. The top
+writes ``rsd_wdata`` into the residual memory only in the cycle after a
+result, when both hold the same fresh residual, and reads it nowhere else,
+so no test of the top can catch it. The tile's only bench is the top's, so
+99 stays a survivor.
+
+The model keeps the top's reset registers, issue register and delay line,
+the tile's reset register, ``are_tile_ctrl`` as written and mutated, and
+lane 0's result, residual and mid-way registers. Each clock gate is an
+enable that ``test_mode`` forces, and the datapath values are free inputs
+shared by both copies. Every run is ``sat -tempinduct`` from an all-zero
+state with at most 40 steps. ``RESULT`` compares the mid-way register
+whenever ``west_load`` or a chunk is taken, ``RESIDUAL`` the residual
+register whenever the macro writes, and ``TILE_PORTS`` both registers in
+every cycle. ``LONG_RESET`` assumes ``core_reset`` high for two cycles at
+least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutant
+     - defines
+     - must
+     - outcome
+   * - ``result_top``
+     - 111, 10
+     - ``RESULT``
+     - pass
+     - proven at induction length 12
+   * - ``result_top_bad``
+     - ``result_enable = valid[7] | rst``
+     - ``RESULT``
+     - fail
+     - counterexample of 13 steps
+   * - ``result_tile_long``
+     - 111, 10
+     - ``TILE_PORTS LONG_RESET``
+     - pass
+     - proven at induction length 8
+   * - ``result_tile_ports``
+     - 111, 10
+     - ``TILE_PORTS``
+     - fail
+     - counterexample of 13 steps, ``core_reset`` high alone at steps 8, 10 and 12
+   * - ``residual_top``
+     - 99
+     - ``RESIDUAL``
+     - pass
+     - proven at induction length 12
+   * - ``residual_top_bad``
+     - ``residual_enable = valid[8] | rst``
+     - ``RESIDUAL``
+     - fail
+     - counterexample of 13 steps
+   * - ``residual_tile_ports``
+     - 99
+     - ``TILE_PORTS LONG_RESET``
+     - fail
+     - counterexample of 14 steps, the tile's ``rsd_wdata``
+
+``make -j 2 mutant-proofs`` with Yosys 0.69 passed all 11 runs in 31 s.
+Some of its lines:
+
+.. code-block:: text
+
+   mutant-proofs: seq_107 passes as expected: Of those cells 1457 are proven and 0 are unproven.
+   mutant-proofs: seq_107_bad fails as expected: Unproven $equiv \g_slot[107].age_gold [3] \g_slot[107].age_gate [3]
+   mutant-proofs: result_tile_long passes as expected: Induction step proven: SUCCESS! (induction length 8)
+   mutant-proofs: residual_tile_ports fails as expected: SAT temporal induction proof finished - model found for base case: FAIL! (counterexample of 14 steps)
+   mutant-proofs: PASS, 11 runs as expected
+
+On a copy whose good run for 107 was written with ``age & ~7'd8``, the
+target stopped with "mutant-proofs: FAIL seq_107, yosys exit status 1 where
+the run must pass".
+
+Results
+~~~~~~~
+
+Both checks were run again with the flush probes in the bench
+(``signoff run signoff/are_top.toml --only bench,coverage,mutants -j 2`` and
+``signoff run signoff/are_tile.toml --only mutants -j 2``). All eleven bench
+runs pass, coverage reaches 464 of 466 lines (99.6%) and 232 of 237
+branches (97.9%), and the tile's draw now loses only the two mutants that
+no test of the top can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - all modules
+     - control logic
+     - survivors
+   * - top, before (per-port read pointers)
+     - 28 of 30
+     - 18 of 20
+     - 7, 10, 105, 107
+   * - top, with flush probes
+     - 28 of 30
+     - 18 of 20 (94 hung)
+     - 7, 10, 105, 107
+   * - tile, before
+     - 29 of 30 (12 set aside)
+     - 18 of 20 (90, 91 equivalent)
+     - 26, 99, 111
+   * - tile, with flush probes
+     - 30 of 30 (12 set aside)
+     - 18 of 20 (90, 91 equivalent)
+     - 99, 111
+
+The top's four survivors are all answered by proofs and none has a test.
+On the tile, 99 and 111 remain survivors of the check because its bench
+sees the tile only through the top.
+
+Not checked: gate-level simulation was not run for this change. The model
+of the top's paths is written by hand and no tool compares it with
+``rtl/are_top.v``. The SAT proof for survivor 7 and the earlier proof for
+103 (both above) have no inputs in ``tests/proofs/`` and are not part of
+``make mutant-proofs``.

@@ -860,6 +860,28 @@ module are_top_tb;
       return chunk;
     endfunction
 
+    // 16 + r in BF16 rounds to 16 and leaves r as the slot's residual
+    function chunk_item carry_chunk(logic [6:0] slot, logic [15:0] carried);
+      chunk_item chunk;
+      chunk = uniform(slot, BF16, 16'h0000);
+      for (int e = 0; e < 64; e++) begin
+        chunk.element[0][e] = 16'h4180;
+        chunk.element[1][e] = carried;
+      end
+      return chunk;
+    endfunction
+
+    // two operands at the smallest normal exponent, 2^-8 apart in E4M3 and 2^-16 apart in E5M2
+    function chunk_item underflow_chunk(logic [6:0] slot, int fmt);
+      chunk_item chunk;
+      chunk = uniform(slot, fmt, 16'h0000);
+      for (int e = 0; e < 64; e++) begin
+        chunk.element[0][e] = (fmt == E4M3) ? 16'h000E : 16'h0005;
+        chunk.element[1][e] = (fmt == E4M3) ? 16'h008C : 16'h0084;
+      end
+      return chunk;
+    endfunction
+
     function chunk_item replay_chunk(int index);
       chunk_item chunk;
       chunk = new;
@@ -1650,6 +1672,33 @@ module are_top_tb;
                    probed, gap_low, gap_high, carries, flushes));
   endtask
 
+  // An FP8 sum one exponent below the smallest normal, with the carried residual just under the kept bits,
+  // is flushed without an overflow and carried on whole. The residual is either a tie at its own rounding
+  // (first of each pair) or a run of ones that makes the stochastic rounding go up almost every time.
+  task automatic flush_probes();
+    logic [15:0] carried [4];
+    int kinds [4];
+    int count;
+    logic [6:0] slot;
+    carried = '{16'h3780, 16'h39FF, 16'h3380, 16'h367F};
+    kinds = '{E4M3, E4M3, E5M2, E5M2};
+    factory.mode = GEN_SCRIPT;
+    count = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        slot = 7'(i);
+        case (round)
+          1: factory.script.push_back(factory.carry_chunk(slot, carried[i % 4]));
+          2: factory.script.push_back(factory.underflow_chunk(slot, kinds[i % 4]));
+          default: factory.script.push_back(factory.uniform(slot, BF16, 16'h0000));
+        endcase
+        count++;
+      end
+    end
+    run_chunks(count);
+    factory.mode = GEN_FORMATS;
+  endtask
+
   task automatic test_formats();
     logic [1:0] status;
     factory.mode = GEN_FORMATS;
@@ -1672,6 +1721,7 @@ module are_top_tb;
 
     // residuals shown through the next use of their slot
     residual_probes(11, 8);
+    flush_probes();
     check_registers();
 
     // counters close to their limit

@@ -102,6 +102,7 @@ what the flow builds.
 | `make LEVEL-cts`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | a level up to one stage |
 | `make checks` | the project's own checks |
 | `make checks-negative` | each own check on a bad input from tests/bad/, required to fail with its own failure line |
+| `make mutant-proofs` | Yosys proofs for the mutants that no bench run catches, each with a failing run on a change that shows (runs/mutants.rst) |
 | `make flat-timing` | the routed top timed with every tile as its own netlist and parasitics |
 | `make are_top-clock-report` | clock arrival at the top's port registers against the register mean |
 | `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of both levels in build/handoff/ |
