@@ -10,7 +10,15 @@ source flow/are_top/scenes.tcl
 read_db $out/5_cts.odb
 set_dont_use $dont_use
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2-$max_routing_layer $layer_adjustment
+
+# More of M2 and M3 is held back than above them, since run 25's first
+# detailed pass left 15,225 violations on M2 and 13,366 on M3 with 41% of
+# the wire there, while M5 to M7 were a tenth used. With ten rounds on the
+# placed top this took 300,000 um of wire from M2 and 450,000 um from M3 up
+# to M4 and M5, for 576 overflow against 474 with a flat 0.25.
+foreach {layer adjustment} {M2 0.5 M3 0.45 M4 0.25 M5 0.2 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set reports $out/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -114,11 +122,11 @@ write_guides $out/5_route.guide
 # The kit has no antenna rules, so the check runs for the record only.
 check_antennas -report_file $reports/5_global_route.antenna.txt
 
-# Detailed route, three passes. On the global routes of runs 15 to 21,
-# with overflow of 100,000 and more, the first pass alone took up to three
-# hours; the route is taken to GDS and sign-off with what the passes leave,
-# and the violations are listed.
-detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1 -droute_end_iter 2
+# Detailed route, one pass for now. Run 25's first pass took 1 h 52 min at
+# 12 threads and left 55,293 violations, and the stage writes its database
+# only at its end; the route is taken to the final stage and the timing
+# and power checks with what the pass leaves, and the violations are listed.
+detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1 -droute_end_iter 1
 check_antennas -report_file $reports/5_route.antenna.txt
 
 # the tile's abstract, read into a library of its own beside the placed
