@@ -289,6 +289,16 @@ the stage that measures them.
      - not run
      - not recorded
      - :doc:`tile_second_route`
+   * - 29
+     - are_top
+     - global route (stopped before the detailed route), with the clock roots held beside the port
+     - -236.2 after the tree
+     - -72,645
+     - -250.1 SS, -161.1 FF
+     - 17,010 after ten rounds, all beside the clock port
+     - not run
+     - 181,815
+     - :doc:`top_clock_tree`, :doc:`top_route`
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

@@ -391,3 +391,67 @@ review finding R15):
 
 R15 is met at FF and missed at SS in both bands, worse than in run 20
 (input band 397 beyond 30 ps, west band met).
+
+Run 29: roots held beside the port
+----------------------------------
+
+In run 25 the tree builder had moved the group roots away from the clock
+port. It treats the driver of every net that it is given as a clock gate,
+so it moved each root to the middle of its nearest sinks and cloned it for
+the others (``clone_1_clk_root_tiles`` and the like). The tiles' root lay
+230 um from the port, one clone 290 um away, each behind up to seven
+long-wire buffers, and the tile pins arrived from 477 to 681 ps at SS.
+Run 29 legalises the six roots side by side beside the port and holds them
+FIRM, which the builder leaves in place. Its placement (with the tile of
+run 28) came to -5.9 ps, TNS -15.3 ps.
+
+The tile pins' tree from the port was then the latest group by far. The
+root pass set the target at 973.6 ps (mean of SS and FF), 549 ps after the
+input band, and the tile pins' own pass began 366.9 ps apart and ended
+47.5 ps off. The delay chains that this takes are made of BUFx2 cells,
+which slow down more from FF to SS than the tile's tree of BUFx12 cells,
+so balancing the mean of the corners leaves the chained groups late at SS
+and early at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree stage
+     - run 25
+     - run 29
+   * - register mean at SS / FF (ps)
+     - 919.1 / 504.2
+     - 1,370.2 / 740.6
+   * - tile pins at SS (ps)
+     - 477 to 681
+     - 882 to 1,059
+   * - tile pins at FF (ps)
+     - 306 to 490
+     - 536 to 585
+   * - setup WNS at SS (ps)
+     - -108.3
+     - -236.2 (TNS -72,645)
+   * - hold WNS at SS / FF (ps)
+     - -85.9 / -113.4
+     - -250.1 / -161.1
+   * - hold cells inserted
+     - 1,787
+     - 229 (RSZ-0064)
+   * - input band at SS, beyond 30 ps
+     - 1,321 of 8,496
+     - 3,310 of 8,443 (+2.5 to +51.6 ps)
+   * - west band at SS, beyond 30 ps
+     - 175 of 1,035
+     - 1,035 of 1,035 (-70.3 to -43.8 ps)
+   * - west band at FF, beyond 30 ps
+     - 0
+     - 704 (+19.3 to +42.1 ps)
+
+Run 29 is worse on every count. Hold repair stops because most hold
+misses lie on paths that also miss setup at SS, the two corners' skews
+having opposite signs. The fixed roots stay in the flow only because the
+route stage of run 29 was started on this tree for its routability; the
+tree itself has to be redone. What it needs is a short, fast branch to the
+16 tile pins (the tiles' insertion of 376 ps at SS is the lead that the
+top must give them), delay taken from cells that scale with the tile's own
+tree, and balance checked at SS and FF separately instead of at their mean.

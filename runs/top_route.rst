@@ -431,3 +431,47 @@ run was then stopped in its second pass, since the tiles' abstract (the
 whole outline now blocked on M1 to M5) and the tile's RTL had changed
 under it; the stage writes its database only after the last pass, so the
 top still has no routed database.
+
+Run 29: layer adjustments by layer, ten rounds
+----------------------------------------------
+
+The route stage now holds back 0.5 of M2, 0.45 of M3, 0.25 of M4, 0.2 of
+M5 and 0.15 of M6 and M7 (a flat 0.25 before), takes ten rounds of rip-up,
+and ends after one detailed pass. On run 25's placement, scratch global
+routes with ten rounds gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - adjustment
+     - overflow
+     - wire on M2 / M3 / M4 / M5 (mm)
+     - time
+   * - 0.25 on every layer
+     - 474
+     - 1,225 / 1,977 / 844 / 565
+     - 8 min
+   * - by layer
+     - 576
+     - 916 / 1,526 / 1,073 / 1,003
+     - 13 min
+
+On run 29's tree the stage's global route took 16 min 30 s and left 17,010
+overflow, 16,430 of it vertical. All of it lies in a strip 250 um wide
+along the south edge beside the clock port (x from 250 to 500 um, y below
+50 um), the input band's busiest stretch, where run 29 holds the six root
+buffers and their delay chains of up to 32 cells each; no other 50 um
+square of the die has any overflow::
+
+    M2             3558063        995593           27.98%             3 /  2 / 224
+    M3             4586669       1588410           34.63%             2 /  9 / 5817
+    M4             5305752       1140594           21.50%             4 /  2 / 310
+    M5             5127131       1074151           20.95%             1 /  8 / 5900
+    M6             5357752        469393            8.76%             5 /  2 / 322
+    M7             7216907        783618           10.86%             1 /  7 / 4437
+    Total         31152274       6051759           19.43%            16 / 30 / 17010
+
+The stage was stopped after the global route. Its detailed pass would have
+run into that strip, and run 25's first pass peaked at 32.9 GB, which with
+the tile's route and ECO on the same machine left no room. Whether the
+layer adjustments shorten the detailed route is therefore not yet known.
