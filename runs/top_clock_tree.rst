@@ -449,9 +449,8 @@ and early at FF.
 
 Run 29 is worse on every count. Hold repair stops because most hold
 misses lie on paths that also miss setup at SS, the two corners' skews
-having opposite signs. The fixed roots stay in the flow only because the
-route stage of run 29 was started on this tree for its routability; the
-tree itself has to be redone. What it needs is a short, fast branch to the
+having opposite signs. The flow goes back to the roots of run 25, which
+the tree builder places, and the tree itself has to be redone. What it needs is a short, fast branch to the
 16 tile pins (the tiles' insertion of 376 ps at SS is the lead that the
 top must give them), delay taken from cells that scale with the tile's own
 tree, and balance checked at SS and FF separately instead of at their mean.

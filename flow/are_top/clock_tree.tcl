@@ -76,21 +76,15 @@ proc clock_groups {root_net band_registers west_registers} {
 }
 
 # A root buffer beside the clock port for each group, driving a net of the
-# group's own; returns the new nets' names. The roots are legalised side by
-# side and then held FIRM: the tree builder treats the driver of each net
-# that it is given as a clock gate, and moved each unfixed root to the
-# middle of its nearest sinks and cloned it for the others (run 25: the
-# tiles' root 230 um from the port and a clone 290 um away, behind seven
-# long-wire buffers, so that the tile pins came 477 to 681 ps at SS).
+# group's own; returns the new nets' names.
 proc split_clock_root {root_net groups buffer} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
   set port [lindex [[lindex [$root_net getBTerms] 0] getBPins] 0]
   set box [$port getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 - [dict size $groups] * 1000}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {[$box yMax] + 2000}]
   set nets {}
-  set roots {}
   dict for {group iterms} $groups {
     if {![llength $iterms]} {
       error "clock tree: the group $group has no sinks"
@@ -98,8 +92,6 @@ proc split_clock_root {root_net groups buffer} {
     set buffer_inst [odb::dbInst_create $block $master clk_root_$group]
     $buffer_inst setLocation $x $y
     $buffer_inst setPlacementStatus PLACED
-    lappend roots $buffer_inst
-    incr x 2000
     set net [odb::dbNet_create $block clk_$group]
     $net setSigType CLOCK
     [$buffer_inst findITerm A] connect $root_net
@@ -110,13 +102,6 @@ proc split_clock_root {root_net groups buffer} {
     }
     lappend nets [$net getName]
     puts [format "clock tree: group %s, %d sinks on %s" $group [llength $iterms] [$net getName]]
-  }
-  detailed_placement
-  foreach buffer_inst $roots {
-    $buffer_inst setPlacementStatus FIRM
-    set location [$buffer_inst getLocation]
-    puts [format "clock tree: root %s at %.3f %.3f um" [$buffer_inst getName] \
-      [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
   }
   return $nets
 }
