@@ -7,7 +7,10 @@ if {[file exists flow/$::env(LEVEL)/scenes.tcl]} {
   source flow/$::env(LEVEL)/scenes.tcl
 }
 
-read_db $out/5_route.odb
+if {![info exists final_input]} {
+  set final_input 5_route
+}
+read_db $out/$final_input.odb
 
 # Fill every row. A row of one Vt takes only that Vt's fillers (DPL-0050),
 # so each fill cell is taken in every flavour that is loaded.
