@@ -289,6 +289,16 @@ the stage that measures them.
      - not run
      - not recorded
      - :doc:`tile_second_route`
+   * - 28
+     - are_tile
+     - final, with Vt swaps after the route; sign-off
+     - -4.5 extracted (-33.9 before the swaps)
+     - -6.9
+     - 9.5 SS, 0.3 FF
+     - 18 router violations after 15 passes
+     - see the sign-off run
+     - 6,526
+     - :doc:`tile_second_route`
    * - 29
      - are_top
      - global route (stopped before the detailed route), with the clock roots held beside the port
@@ -299,6 +309,16 @@ the stage that measures them.
      - not run
      - 181,815
      - :doc:`top_clock_tree`, :doc:`top_route`
+   * - 30
+     - are_top
+     - clock tree, roots placed by the tree builder, run 28's tile views
+     - -102.8
+     - -5,396
+     - -93.3 SS, -111.8 FF
+     - not run
+     - not run
+     - 181,825
+     - :doc:`top_clock_tree`
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

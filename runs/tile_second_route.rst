@@ -234,3 +234,81 @@ tree, as a first check of the change. The core grew to 121.662 x 81.270 um
 The worst path after the tree is again ``in_push[7]`` to the input queue's
 clock gate enables. The route, final stage and sign-off of run 27 have not
 run.
+
+Run 28: cut resistances, route margin and Vt swaps
+--------------------------------------------------
+
+The sign-off's extraction gives the cut layers the kit's resistances
+(17.2 ohm for V1 to V3, 11.8 for V4 and V5) before it extracts, while the
+technology LEF has none, so our final stage had read run 26's worst path
+23 ps better than the sign-off did. The final stage's extraction and the
+global-route estimates now take the same values, and the route stage
+repairs setup with 10 ps of margin. Run 28 is the tile of run 27 built
+again with these, its detailed router on 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - hold SS / FF (ps)
+   * - placement
+     - -10.5
+     - -101.6
+     -
+   * - clock tree
+     - -29.0
+     - -145.3
+     - 13.4 / not kept
+   * - global route, after repair
+     - -21.0
+     - -61.2
+     - 19.5 / 4.0
+   * - final, extracted, before the Vt swaps
+     - -33.9
+     - -204.9
+     - 9.5 / 0.3
+   * - final, extracted, after the Vt swaps
+     - -4.5
+     - -6.9
+     - 9.5 / 0.3
+
+The detailed route ran all 15 passes and ended with 18 violations, all on
+M2 to M5 in the south-east corner (x from 111 to 118 um, y from 2.8 to
+6.1 um), where queue 7's entries meet the south pins. The counts after
+each pass were 17,677, 4,095, 3,588, 698, 310, 145, 122, 119, 108, 100,
+100, 82, 56, 36, 23 and 18 (run 26 reached none in eight passes). The
+stage's log was lost when a later make started the stage again by mistake
+and was stopped; the figures above were read from it while it ran.
+
+After the route the worst path ran from the input queue's read pointer
+``u_inq.read_select[34]_reg`` through the read mux into lane 0's NaN
+detection (-33.9 ps), with RVT gates such as a NAND2x1 driving a 162 ps
+slew. A new stage between route and final (``make are_tile-eco``,
+flow/are_tile/eco.tcl) extracts the routed wires as the final stage does,
+swaps the RVT cells on every path short at SS for their LVT twins, whose
+layout is the same, so that the routing stands, and swaps LVT cells on
+hold misses back to RVT. On run 28 it swapped 34 cells in one pass::
+
+    before: setup -33.9 ps at SS, hold -0.4 ps
+    after: setup -1.7 ps at SS, hold -0.4 ps; 34 cells swapped to LVT, 0 taken back for hold, 0 swapped to RVT for hold
+    setup short: in_push[7] to u_inq.gen_port[7].gen_entry[4].u_gate.u_icg/ENA, -1.7 ps
+    hold short: tile_id[2] to gen_lane[0].u_lane.tile_id[2]_reg/D, -0.4 ps
+
+What is left has no RVT cell to swap. The push of queue 7 enters at the
+west edge (y = 68 um) and its five entry clock gates stand at the south
+edge's east end (x = 113 um), 173 um of Manhattan distance, and those
+gates take the clock about 170 ps before the registers' mean. Two fixes
+were tried and dropped. A useful-skew step in the tree stage, one delay
+buffer a pass ahead of each such gate's clock, left 5 of 16 gates short
+after four passes and moved the problem to the queue's data inputs
+(-51.6 ps on ``ctb_data[327]``, 4,730 hold cells against 3,555). A routed
+ECO that inserted those buffers was tried on run 26's database; its
+detailed route counted 592,766 violations a third of the way through its
+first pass and was stopped. Placing the pushes at the west edge's south
+end, next to the queues, is the fix that remains; it moves tile pins and
+so reruns the top.
+
+The tile's whole sign-off on run 28 (``signoff run signoff/are_tile.toml
+--record``) is in runs/signoff.csv.

@@ -454,3 +454,13 @@ the tree builder places, and the tree itself has to be redone. What it needs is 
 16 tile pins (the tiles' insertion of 376 ps at SS is the lead that the
 top must give them), delay taken from cells that scale with the tile's own
 tree, and balance checked at SS and FF separately instead of at their mean.
+
+Run 30 then built the tree again with the roots that the tree builder
+places, as in run 25, on run 29's placement and the tile views of run 28.
+It came out close to run 25: setup -102.8 ps at SS (TNS -5,396 ps), hold
+-93.3 ps at SS and -111.8 ps at FF after 745 hold cells (RSZ-0064 again),
+register mean 917.3 ps at SS and 510.6 ps at FF. The tile pins arrived
+from 481.9 to 687.5 ps at SS and from 301.1 to 498.2 ps at FF, so the
+200 ps spread at the tile pins does not come from the roots alone. R15 is
+met at FF and missed at SS (input band +1.2 to +51.5 ps, 2,146 of 8,482
+beyond 30 ps; west band -32.9 to -1.1 ps, 245 of 1,035 beyond).
