@@ -27,23 +27,25 @@ north-east quarter notched out.
 | top size, placed | L in a 985.0 x 492.5 um box | 983.9 x 491.4 um core, 49.4% of it used by cells, tiles and macros (floorplan check) | runs/ run 25 |
 | SLVT share, every level | at most 28% | tile 0%, top 0% after synthesis, placement and the clock tree | runs/ runs 23 and 25, `make vt-census-are_tile vt-census-are_top` |
 | tile clock tree, SS | insertion recorded, registers within the port skew bound | 425.4 ps mean insertion at SS (408.3 to 445.0 ps), 215.9 ps at FF; WNS -24.5 ps, hold +18.1 ps at SS and +2.2 ps at FF after the tree | runs/tile_second_route.rst, run 23 |
-| tile global route | no overflow | 0 overflow on M2 to M5, 31.8% used; WNS -24.9 ps, hold +4.4 ps at FF | runs/tile_second_route.rst, run 26 |
-| top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 25: met at FF (input band -21.2 to +23.3 ps, west band -4.3 to +7.6 ps); not met at SS (input band -7.1 to +62.4 ps, 1,321 of 8,496 beyond 30 ps; west band -34.5 to -11.1 ps, 175 of 1,035 beyond); register mean 919.1 ps at SS, 504.2 ps at FF | runs/top_clock_tree.rst, `make are_top-clock-report` |
-| top after the clock tree, SS and FF | setup and hold met | run 25: setup -108.3 ps (TNS -9,322 ps) at SS, +208.6 ps at FF; hold -85.9 ps at SS and -113.4 ps at FF (TNS -76,119 ps) after 1,787 hold cells, the repair stopped (RSZ-0064); 101,821 cells, 73.2% RVT, 26.8% LVT: not met | build/are_top/5_cts.summary, runs/top_clock_tree.rst |
-| top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage (474 after ten rounds in a scratch route of the placement), with the tiles on M2 to M5 and the waypoints; 116,021 without rip-up in run 21: not met | runs/top_route.rst |
+| tile global route | no overflow | run 26: 0 overflow on M2 to M5, 31.8% used; run 28, with the kit's cut resistances in the estimate: WNS -21.0 ps, hold +4.0 ps at FF after repair | runs/tile_second_route.rst |
+| top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 30: met at FF (input band -19.1 to +17.2 ps, west band -4.4 to +10.1 ps); not met at SS (input band +1.2 to +51.5 ps, 2,146 of 8,482 beyond 30 ps; west band -32.9 to -1.1 ps, 245 of 1,035 beyond); register mean 917.3 ps at SS, 510.6 ps at FF; tile pins 481.9 to 687.5 ps at SS | runs/top_clock_tree.rst, `make are_top-clock-report` |
+| top after the clock tree, SS and FF | setup and hold met | run 30: setup -102.8 ps (TNS -5,396 ps) at SS, +213.8 ps at FF; hold -93.3 ps at SS and -111.8 ps at FF (TNS -73,847 ps) after 745 hold cells, the repair stopped (RSZ-0064); 101,390 cells, 73.2% RVT, 26.8% LVT: not met | runs/top_clock_tree.rst |
+| top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage; run 29, with M2 and M3 held back more: 17,010 after ten rounds, all of it beside the clock port where run 29's tree put its roots and delay chains (576 after ten rounds in a scratch route of run 25's placement): not met | runs/top_route.rst |
 | top detailed route | no router violations | run 25: 55,293 violations after the first pass (1 h 52 min at 12 threads), stopped in the second pass; run 21: 255,814 after its first pass | runs/top_route.rst |
-| coverage of the bench | 90% of lines and branches | 99.57% of lines, 97.89% of branches, on the RTL with the per-port read pointers and the lane copies of the format | `signoff run signoff/are_top.toml --only coverage` |
+| coverage of the bench | 90% of lines and branches | 99.6% of lines (464 of 466), 97.9% of branches (232 of 237), with the flush probes of the formats test | `signoff run signoff/are_top.toml --only bench,coverage,mutants`, runs/mutants.rst |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 26); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
-| tile route | no router violations | run 26: none after eight passes; WNS -55.8 ps at SS, hold +1.2 ps at FF, extracted | runs/tile_second_route.rst |
+| tile route | no router violations | run 26: none after eight passes; run 28: 18 after 15 passes, in the south-east corner; WNS -33.9 ps at SS on the extracted wires, -4.5 ps after 34 Vt swaps (`make are_tile-eco`), hold +0.3 ps at FF: not met | runs/tile_second_route.rst |
 | routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 26: SIGNOFF FAIL with 21 checks passing, among them routing, drc, lvs, electrical, hold (+0.7 ps), gatesim, equivalence and IR; slack open (setup -79.1 ps at SS, 50 endpoints) in signoff/pending, figures in runs/signoff.csv; top: not routed, no sign-off run | `signoff run signoff/are_tile.toml --record` on run 26 |
 
 ## State
 
 Closed: the specification and interface, the reference model with its unit
 tests, the full RTL of both levels, the testbench (eleven runs, all passing
-on the RTL under `signoff run --only bench`), the mutant check (28 of 30 and
-18 of 20 caught; runs/mutants.rst gives the four survivors), bench coverage,
+on the RTL under `signoff run --only bench`), the mutant check (top 28 of 30 and
+18 of 20, tile 30 of 30 and 18 of 20; runs/mutants.rst gives the survivors,
+and `make mutant-proofs` proves the top's four and the tile's 111 unseen at
+the top ports, while the tile's 99 stays open), bench coverage,
 placement at both levels (the tile at -5.7 ps in run 23, the top at
 -19.3 ps in run 25, at SS with scan flops, clock gates, 5% derate and 30 ps
 uncertainty), and the project's own checks: the scan flush through every
@@ -54,32 +56,23 @@ pass). Each of these checks fails on a bad input (`make checks-negative`,
 runs/own_checks.rst). The early sign-off runs of the placed tile and of the
 top's synthesised netlist pass.
 
-Open: routing and sign-off. The tile was built again in this pass with a
-read pointer for each input port (the shared one missed setup by 111.8 ps
-in the first sign-off run), its signals and clock on M2 to M5 so that M6
-over the tiles is left to the top, and its port buffers beside their pins
-(runs/tile_second_route.rst). Its global route has no overflow and misses
-setup by 24.9 ps at SS; its detailed route (run 26) ends with no router
-violations, and on the extracted wires it misses setup by 55.8 ps at SS,
-on the tile control's format register, which drives all 32 unpack units;
-the RTL now keeps a copy for each lane, and the tile built again with it
-reaches -22.5 ps after its tree (run 27), not yet routed. The top's north-west tile data now pass a waypoint buffer in
-the spine, so that they run up the spine and west along the feed band
-instead of across tiles 1 and 6; with the tiles' M6 free between their
-straps and rounds of rip-up, the top's global overflow fell from 116,021
-(run 21) to 5,539 in the route stage of run 25 (474 in a scratch route of
-its placement), runs/top_route.rst. The top's tree (run 25) misses setup
-by 108.3 ps at SS and hold by 113.4 ps at FF, and the port registers lie
-within 30 ps of the mean at FF but not at SS (review finding R15,
-runs/top_clock_tree.rst). The top's clock tree and route read the views of
-the tile's clock tree stage, so that they run while the tile routes; its
-final stage reads the routed tile's views. Its detailed route (run 25)
-left 55,293 violations after the first pass, against 255,814 in run 21, and
-was stopped in its second pass when the tile's abstract and RTL changed,
-so the top has no routed database, GDS or sign-off run yet. The tile's whole sign-off run on run 26 ends SIGNOFF FAIL with slack
-its one open check (setup -79.1 ps at SS), listed in signoff/pending. `make handoff`
-collects the hand-off views of both levels; it has run for the tile only
-(run 26).
+Open: routing and sign-off. The tile (run 28) is routed with the kit's cut
+resistances in its extraction and estimates, as the sign-off extracts, and
+a Vt-swap stage after the route (`make are_tile-eco`) took its extracted
+setup from -33.9 ps to -4.5 ps at SS. Its detailed route ended with 18
+router violations after 15 passes in the south-east corner, and its
+remaining setup miss is the push of queue 7, which crosses the tile from
+the west edge to the queue's clock gates on the south edge
+(runs/tile_second_route.rst). The top's tree misses setup by 102.8 ps at
+SS and hold by 111.8 ps at FF (run 30); its tile pins spread over 200 ps at
+SS, and the port registers meet review finding R15 at FF but not at SS
+(runs/top_clock_tree.rst). Holding the roots beside the port (run 29) made
+every figure worse and was taken back. The top's route stage holds M2 and
+M3 back more than the layers above and runs one detailed pass; it has not
+yet run on a usable tree (runs/top_route.rst), so the top has no routed
+database, GDS or sign-off run. signoff/pending lists the tile's open checks.
+`make handoff` collects the hand-off views of both levels; it has run for
+the tile only (run 26).
 Flat timing across the hierarchy has a script (`make flat-timing`) that has
 run on placed stand-ins only. The recovery ECO and the leakage report are
 not run. The design is not signed off, and RTL freeze is not declared.
@@ -100,6 +93,7 @@ what the flow builds.
 | `make are_tile` | tile from synthesis through routing, its GDS, pictures and views |
 | `make are_top` | top from synthesis through GDS, with the tile's views (its detailed route does not finish yet, runs/top_route.rst) |
 | `make LEVEL-cts`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | a level up to one stage |
+| `make are_tile-eco` | the tile's Vt swaps on its routed and extracted database, which its final stage starts from |
 | `make checks` | the project's own checks |
 | `make checks-negative` | each own check on a bad input from tests/bad/, required to fail with its own failure line |
 | `make mutant-proofs` | Yosys proofs for the mutants that no bench run catches, each with a failing run on a change that shows (runs/mutants.rst) |
