@@ -170,11 +170,12 @@ are not built yet are marked so.
        tile's measured insertion delay.
      - clock arrival at the port registers against the mean after the
        clock tree, at SS and FF (``make are_top-clock-report``,
-       runs/top_clock_tree.rst, run 20 after repair: the west band within
-       -27.4 to +1.7 ps at SS and -4.1 to +9.6 ps at FF, met; the input
-       band from -20.0 to +18.4 ps at FF, met, and from -6.6 to +46.5 ps
-       at SS, 397 of 8,497 registers beyond 30 ps, not met; on placement
-       parasitics, not yet on a routed top)
+       runs/top_clock_tree.rst, run 30 after repair: met at FF in both
+       bands; at SS the input band lies from +1.2 to +51.5 ps, 2,146 of
+       8,482 registers beyond 30 ps, and the west band from -32.9 to
+       -1.1 ps, 245 of 1,035 beyond, not met; the tile pins spread from
+       481.9 to 687.5 ps at SS; on placement parasitics, not yet on a
+       routed top)
    * - R16
      - A core reset while the consumer holds unread results returns the
        engine's result credits to 16, and the next 16 results overrun the
