@@ -310,5 +310,13 @@ first pass and was stopped. Placing the pushes at the west edge's south
 end, next to the queues, is the fix that remains; it moves tile pins and
 so reruns the top.
 
-The tile's whole sign-off on run 28 (``signoff run signoff/are_tile.toml
---record``) is in runs/signoff.csv.
+A first sign-off run on that database was stopped part way and not
+recorded. Its routing check found 5,524 corner-spacing markers on M2 to M4
+all over the tile, and lvs found 11 wires of the database missing from the
+GDS and 3 shorts, where run 26 had passed both. The ECO session had written
+its database after extracting, and extraction drops the router's patches
+from the wires (the final stage writes before it extracts for that
+reason). The stage now writes only a list of swaps, which a second session
+(flow/are_tile/eco_apply.tcl) applies to the routed database as it was.
+The same run's electrical check found 8 pins over the 320 ps slew limit at
+SS (worst 330.7 ps, ``_62374_/C``), which the swaps do not reach.

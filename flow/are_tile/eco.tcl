@@ -120,4 +120,14 @@ dict for {name pair} $swapped {
   puts $report "$name [lindex $pair 0] -> [lindex $pair 1]"
 }
 close $report
-write_db $out/5_eco.odb
+
+# Extraction drops the router's patches from the wires of this session's
+# database, so the swaps go to a list that flow/are_tile/eco_apply.tcl
+# applies to the routed database as it was.
+set swaps [open $out/scratch/5_eco.swaps w]
+foreach cells [list $swapped $slowed] {
+  dict for {name pair} $cells {
+    puts $swaps "$name [lindex $pair 1]"
+  }
+}
+close $swaps

@@ -41,7 +41,7 @@ are_tile: are_tile-place are_tile-final are_tile-gds are_tile-views
 
 # Vt swaps on the routed tile's extracted wires, between the route and the
 # final stage, which starts from their database (flow/are_tile/final.tcl)
-build/are_tile/5_eco.hash: build/are_tile/5_route.odb flow/are_tile/eco.tcl flow/corners.tcl flow/summary.tcl \
+build/are_tile/5_eco.hash: build/are_tile/5_route.odb flow/are_tile/eco.tcl flow/are_tile/eco_apply.tcl flow/corners.tcl flow/summary.tcl \
     constraints/are_tile_func.sdc flow/openroad.tcl flow/platform.tcl flow/are_tile/config.tcl FORCE
 	$(stamp)
 build/are_tile/5_eco.odb: build/are_tile/5_eco.hash
@@ -49,6 +49,8 @@ build/are_tile/5_eco.odb: build/are_tile/5_eco.hash
 	@start=$$(date +%s) && \
 	  LEVEL=are_tile THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/are_tile/eco.tcl 2>&1 \
 	    | tee build/are_tile/logs/eco.log && \
+	  LEVEL=are_tile THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/are_tile/eco_apply.tcl 2>&1 \
+	    | tee -a build/are_tile/logs/eco.log && \
 	  echo "eco $$(( $$(date +%s) - start )) s" >> build/are_tile/logs/runtime.txt
 build/are_tile/6_final.hash: build/are_tile/5_eco.odb flow/final.tcl
 are_tile-eco: build/are_tile/5_eco.odb
