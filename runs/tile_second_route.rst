@@ -320,3 +320,27 @@ reason). The stage now writes only a list of swaps, which a second session
 (flow/are_tile/eco_apply.tcl) applies to the routed database as it was.
 The same run's electrical check found 8 pins over the 320 ps slew limit at
 SS (worst 330.7 ps, ``_62374_/C``), which the swaps do not reach.
+
+A partial sign-off of the fixed stage's database (``signoff run
+signoff/are_tile.toml --only routing,lvs,electrical,slack``, not recorded
+in runs/signoff.csv) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -4.4 ps at SS in func mode, 3 of 14,420 endpoints, all from
+       ``in_push[7]`` to queue 7's entry clock gates; hold met
+   * - lvs
+     - 6 of 7 items; the GDS now holds every wire of the database, and 3
+       shorts remain at the router's violations
+   * - routing
+     - 12 markers, all in the south-east corner (x from 113 to 118 um)
+   * - electrical
+     - 8 pins over the 320 ps slew limit at SS, worst 330.7 ps
+
+The sign-off's setup figure equals the final stage's (-4.5 ps) now that
+both extract with the same cut resistances. The other checks of the
+whole sign-off did not run on run 28.
