@@ -36,7 +36,7 @@ north-east quarter notched out.
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 26); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
 | tile route | no router violations | run 26: none after eight passes; run 28: 18 after 15 passes, in the south-east corner; WNS -33.9 ps at SS on the extracted wires, -4.5 ps after 34 Vt swaps (`make are_tile-eco`), hold +0.3 ps at FF: not met | runs/tile_second_route.rst |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 26: SIGNOFF FAIL with 21 checks passing, among them routing, drc, lvs, electrical, hold (+0.7 ps), gatesim, equivalence and IR; slack open (setup -79.1 ps at SS, 50 endpoints) in signoff/pending, figures in runs/signoff.csv; top: not routed, no sign-off run | `signoff run signoff/are_tile.toml --record` on run 26 |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 28, partial sign-off (routing, lvs, electrical, slack): setup -4.4 ps at SS on 3 push endpoints, hold met, 12 route markers and 3 shorts in the south-east corner, 8 slew pins over 320 ps, all four in signoff/pending; the whole sign-off last ran on run 26 (21 checks passing, runs/signoff.csv); top: not routed, no sign-off run | `signoff run signoff/are_tile.toml --only routing,lvs,electrical,slack` on run 28 |
 
 ## State
 
