@@ -319,6 +319,16 @@ the stage that measures them.
      - not run
      - 181,825
      - :doc:`top_clock_tree`
+   * - 32
+     - are_tile
+     - whole sign-off of run 28 with ``--record``
+     - -4.4 (sign-off)
+     - -6.4 (sign-off)
+     - +0.3 (sign-off)
+     - 18 router violations (run 28)
+     - 12 route markers, 3 shorts (sign-off)
+     - 6,490.6
+     - :doc:`tile_second_route`, runs/signoff.csv
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

@@ -342,5 +342,24 @@ in runs/signoff.csv) gave:
      - 8 pins over the 320 ps slew limit at SS, worst 330.7 ps
 
 The sign-off's setup figure equals the final stage's (-4.5 ps) now that
-both extract with the same cut resistances. The other checks of the
-whole sign-off did not run on run 28.
+both extract with the same cut resistances.
+
+Run 32: the whole sign-off of run 28
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/are_tile.toml -j 4 --record`` on run 28's final
+database and GDS (after the views were written again from the final
+stage with the swaps) took 60 minutes and ended::
+
+    SIGNOFF OPEN are_tile (not signed off): 22 passed; open: routing, lvs,
+    slack, electrical; not applicable: frozen, macros, antenna, rebuilt,
+    levels, goals, faults, record
+
+The four open checks are the four pending rows, with the figures of the
+partial run: setup -4.4 ps at SS on 3 of 14,420 endpoints (hold +0.3 ps),
+3 shorts, 12 route markers in the south-east corner, and 8 pins over the
+slew limit in both modes. Among the 22 that pass are drc (36 of 117
+windows), ir, power (22.0 mW), equiv, rtl, bench, coverage and mutants
+(30 of 30 and 18 of 20, survivors 99 and 111). The figures are in
+runs/signoff.csv: cell area 6,490.6 um2, die 10,107.8 um2, core
+9,887.5 um2, 221,060 um of wire.
