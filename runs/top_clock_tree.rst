@@ -464,3 +464,46 @@ from 481.9 to 687.5 ps at SS and from 301.1 to 498.2 ps at FF, so the
 200 ps spread at the tile pins does not come from the roots alone. R15 is
 met at FF and missed at SS (input band +1.2 to +51.5 ps, 2,146 of 8,482
 beyond 30 ps; west band -32.9 to -1.1 ps, 245 of 1,035 beyond).
+
+Run 30's tree read again: the clones of the roots
+-------------------------------------------------
+
+The tile pins of run 30 spread over 206 ps at SS, although the stage's
+own balance of the tile pins had ended with its worst pin 51 ps off the
+target. The tree database that the stage writes before its repair
+(``5_cts_tree.odb``) was read again with the clock report
+(``CLOCK_REPORT_STAGE=5_cts_tree``) and a trace of each tile pin's clock
+up to the port (a scratch script, not in the repository). The tree
+builder had cloned three of the six group roots and moved each root and
+clone to its sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - root buffer
+     - placed at (um)
+   * - ``clk_root_tiles``
+     - 645.9, 112.9
+   * - ``clone_1_clk_root_tiles``
+     - 171.6, 256.8
+   * - ``clk_root_rams``, ``clone_1_clk_root_rams``
+     - 640.0, 139.9 and 164.3, 283.5
+   * - ``clk_root_gates``, ``clone_1_clk_root_gates``
+     - 684.9, 189.0 and 211.6, 284.3
+   * - ``clk_root_band``, ``clk_root_west``, ``clk_root_main``
+     - 471.0, 5.7; 2.9, 329.9; 394.9, 242.5
+
+Ten of the 16 tile pins (tiles 0, 1, 5, 6 and 10 to 15) hang below
+``clone_1_clk_root_tiles``. The stage found a group's sinks below the
+buffer named ``clk_root_GROUP`` alone, so neither the roots' balance nor
+the tile pins' own pass saw those ten: the balance ran on tiles 2, 3, 4,
+7, 8 and 9, and its target, the latest of those six plus the tile's
+insertion delay, came out 137 ps early for tile 0. On the tree database
+the west column (tiles 0, 5, 10 and 13) arrives at 627.7 to 657.5 ps at
+SS and 443.1 to 469.2 ps at FF, the six balanced tiles at 498.8 to
+599.1 ps and 295.4 to 340.9 ps. The same holds for the macros' and the
+clock gates' groups, whose clones' sinks were left out of their means.
+
+The hold misses of run 30 follow: its worst are tile 7's residual
+writes into its macro (-96.1 ps at FF, tile 7's pin being the earliest)
+and tile 10's feed registers into the tile (-86.0 ps).
