@@ -128,11 +128,20 @@ check_antennas -report_file $reports/5_global_route.antenna.txt
 # and power checks with what the pass leaves, and the violations are listed.
 detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1 -droute_end_iter 1
 check_antennas -report_file $reports/5_route.antenna.txt
+# the routed database as the router left it, before the swap below, so that
+# a failure there does not lose the route (run 31 lost 3 h 30 min of
+# detailed route that way)
+write_db $out/scratch/5_route_drt.odb
 
 # the tile's abstract, read into a library of its own beside the placed
-# tile's, and the blockages off
+# tile's, and the blockages off; the library takes its name from the file's,
+# so the abstract is read from a copy under another name (read as
+# are_tile.lef, it met the placed tile's library are_tile and created no
+# cell, ODB-0229, in run 31)
 set libs_before [[ord::get_db] getLibs]
-read_lef $tile_abstract
+set abstract_copy $out/scratch/are_tile_cts_abstract.lef
+write_text $abstract_copy [read_text $tile_abstract]
+read_lef $abstract_copy
 set abstract_master ""
 foreach lib [[ord::get_db] getLibs] {
   if {$lib ni $libs_before} {
@@ -140,7 +149,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 if {$abstract_master eq "" || $abstract_master eq "NULL"} {
-  error "route: no $tile_master in $tile_abstract"
+  error "route: no $tile_master in $abstract_copy"
 }
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $routing_master && ![$inst swapMaster $abstract_master]} {
