@@ -56,6 +56,47 @@ for {set pass 0} {$pass < 6} {incr pass} {
   }
 }
 
+# Pins over the slew limit on the extracted wires: the RVT drivers of their
+# nets take the LVT twin, which drives harder in the same layout. Run 28's
+# final stage left 8 pins up to 330.7 ps against 320 ps, which the setup
+# swaps do not reach. These swaps are not taken back for hold.
+proc slew_drivers {file} {
+  report_check_types -max_slew -violators > $file
+  set drivers [dict create]
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        error "eco: the slew report names $name, which is no cell pin"
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [$driver instance]
+        set cell [get_name [$inst liberty_cell]]
+        if {[regsub {_R$} $cell _L twin] && [llength [get_lib_cells -quiet */$twin]]} {
+          dict set drivers [get_full_name $inst] [list $cell $twin]
+        }
+      }
+    } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
+      error "eco: unparsed line in the slew report: $line"
+    }
+  }
+  close $handle
+  return $drivers
+}
+set slew_fixed [dict create]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set drivers [slew_drivers $out/scratch/5_eco.slew_$pass.txt]
+  puts $report [format "slew pass %d: %d RVT drivers of nets over the slew limit" $pass [dict size $drivers]]
+  if {![dict size $drivers]} {
+    break
+  }
+  dict for {name pair} $drivers {
+    replace_cell $name [lindex $pair 1]
+    dict set slew_fixed $name $pair
+  }
+}
+
 # A swap on a path that then misses hold is taken back.
 set restored 0
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
@@ -85,7 +126,7 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
     set inst [$pin instance]
     set cell [get_name [$inst liberty_cell]]
     set name [get_full_name $inst]
-    if {![dict exists $swapped $name] && [regsub {_L$} $cell _R twin] && [llength [get_lib_cells -quiet */$twin]]} {
+    if {![dict exists $swapped $name] && ![dict exists $slew_fixed $name] && [regsub {_L$} $cell _R twin] && [llength [get_lib_cells -quiet */$twin]]} {
       replace_cell $name $twin
       dict set slowed $name [list $cell $twin]
     }
@@ -107,6 +148,12 @@ dict for {name pair} $slowed {
 }
 puts $report [format "after: setup %.1f ps at SS, hold %.1f ps; %d cells swapped to LVT, %d taken back for hold, %d swapped to RVT for hold" \
   [worst_slack -max] [worst_slack -min] [dict size $swapped] $restored [dict size $slowed]]
+set slew_left [llength [dict keys [slew_drivers $out/scratch/5_eco.slew_after.txt]]]
+set handle [open $out/scratch/5_eco.slew_after.txt]
+set over [regexp -all -line {\(VIOLATED\)$} [read $handle]]
+close $handle
+puts $report [format "after: %d slew drivers swapped to LVT; %d pins over the slew limit, %d of their drivers RVT" \
+  [dict size $slew_fixed] $over $slew_left]
 foreach {kind delay} {setup max hold min} {
   foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
     puts $report [format "%s short: %s to %s, %.1f ps" $kind [get_full_name [get_property $path startpoint]] \
@@ -115,6 +162,9 @@ foreach {kind delay} {setup max hold min} {
 }
 dict for {name pair} $slowed {
   puts $report "$name [lindex $pair 0] -> [lindex $pair 1]"
+}
+dict for {name pair} $slew_fixed {
+  puts $report "$name [lindex $pair 0] -> [lindex $pair 1] (slew)"
 }
 dict for {name pair} $swapped {
   puts $report "$name [lindex $pair 0] -> [lindex $pair 1]"
@@ -125,7 +175,7 @@ close $report
 # database, so the swaps go to a list that flow/are_tile/eco_apply.tcl
 # applies to the routed database as it was.
 set swaps [open $out/scratch/5_eco.swaps w]
-foreach cells [list $swapped $slowed] {
+foreach cells [list $swapped $slowed $slew_fixed] {
   dict for {name pair} $cells {
     puts $swaps "$name [lindex $pair 1]"
   }
