@@ -150,11 +150,22 @@ place_in_band west_band [list [dict get $bands west_band]] $west_registers
 # port's capture register and the tile's pin. The sequencer's lookup of an
 # arriving slot, which the port pins select late in the cycle, is held
 # beside those pins.
+# A point with no free site within 20 um (one over a tile or a macro
+# column) takes a square twice and then four times as wide: with the tile's
+# pushes at the south end of its west edge, tile 10's midway point had none.
 proc place_near {inst x y} {
-  set reach [expr {20.0 * $::dbu}]
-  set box [list [expr {($x - $reach) / $::dbu}] [expr {($y - $reach) / $::dbu}] \
-    [expr {($x + $reach) / $::dbu}] [expr {($y + $reach) / $::dbu}]]
-  place_in_band near [list $box] [list [list $inst $x $y]]
+  foreach size {20.0 40.0 80.0} {
+    set reach [expr {$size * $::dbu}]
+    set box [list [expr {($x - $reach) / $::dbu}] [expr {($y - $reach) / $::dbu}] \
+      [expr {($x + $reach) / $::dbu}] [expr {($y + $reach) / $::dbu}]]
+    if {![catch {place_in_band near [list $box] [list [list $inst $x $y]]} message]} {
+      return
+    }
+    if {![string match "place: no free site*" $message]} {
+      error $message
+    }
+  }
+  error "place: no free site within 80 um of the midway point of [$inst getName]"
 }
 
 set tiles [dict create]
