@@ -184,9 +184,35 @@ proc quantile {values share} {
   return [lindex $sorted [expr {min([llength $sorted] - 1, int($share * [llength $sorted]))}]]
 }
 
+# The root buffer of a group and the clones of it that the tree builder
+# makes (clone_1_clk_root_tiles and the like): it takes every driver of a
+# net that it is given for a clock gate, moves it to its sinks and clones it
+# for sinks far from the others. In run 30, 10 of the 16 tile pins hung
+# below the tiles' clone, which the balance did not see, and they came
+# 150 ps after the others.
+proc group_roots {group} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^(clone_\\d+_)?clk_root_${group}\$" [$inst getName]]} {
+      lappend roots $inst
+    }
+  }
+  if {![llength $roots]} {
+    error "clock tree: the group $group has no root buffer"
+  }
+  return $roots
+}
+
+proc inst_sinks {inst} {
+  return [sinks_below [[$inst findITerm Y] getNet]]
+}
+
 proc root_sinks {group} {
-  set block [ord::get_db_block]
-  return [sinks_below [[[$block findInst clk_root_$group] findITerm Y] getNet]]
+  set sinks {}
+  foreach root [group_roots $group] {
+    lappend sinks {*}[inst_sinks $root]
+  }
+  return $sinks
 }
 
 # a chain of count delay buffers ahead of an input pin
@@ -197,34 +223,43 @@ proc delay_pin {iterm count buffer name} {
   }
 }
 
-# Arrival of each group: the mean over its registers; for the tiles the
-# latest pin plus the tile's insertion delay, since a tile pin can only be
-# delayed; for the macros the mean of their pins.
+# Arrival below each root buffer and clone of the groups: the mean over its
+# registers; for the tiles the latest pin plus the tile's insertion delay,
+# since a tile pin can only be delayed; for the macros the mean of their
+# pins. Keyed by the root's instance name.
 proc group_arrivals {groups insertion_ps} {
   set arrivals [dict create]
   foreach group $groups {
-    set sinks [root_sinks $group]
-    if {$group eq "tiles"} {
-      set times {}
-      foreach iterm $sinks {
-        set time [arrival_ps $iterm]
-        if {$time eq ""} {
-          error "clock tree: no clock arrival at the tile pin [[$iterm getInst] getName]"
-        }
-        lappend times [expr {$time + $insertion_ps}]
-      }
-      dict set arrivals $group [tcl::mathfunc::max {*}$times]
-    } elseif {$group eq "band"} {
-      # The input band's own tree spreads over about 90 ps at SS: its root
-      # is set so that its latest registers come 25 ps after the target
-      # less the band's lead ($::band_lead_ps), and its early leaves are
-      # delayed afterwards (balance_leaves).
-      dict set arrivals $group [expr {[quantile [sampled_arrivals $sinks] 0.99] - 25.0 + $::band_lead_ps}]
-    } else {
-      dict set arrivals $group [sampled_arrival $sinks]
+    foreach root [group_roots $group] {
+      dict set arrivals [$root getName] [root_arrival $group [inst_sinks $root] $insertion_ps]
     }
   }
   return $arrivals
+}
+
+proc root_arrival {group sinks insertion_ps} {
+  if {![llength $sinks]} {
+    error "clock tree: a root of the group $group has no sinks"
+  }
+  if {$group eq "tiles"} {
+    set times {}
+    foreach iterm $sinks {
+      set time [arrival_ps $iterm]
+      if {$time eq ""} {
+        error "clock tree: no clock arrival at the tile pin [[$iterm getInst] getName]"
+      }
+      lappend times [expr {$time + $insertion_ps}]
+    }
+    return [tcl::mathfunc::max {*}$times]
+  } elseif {$group eq "band"} {
+    # The input band's own tree spreads over about 90 ps at SS: its root
+    # is set so that its latest registers come 25 ps after the target
+    # less the band's lead ($::band_lead_ps), and its early leaves are
+    # delayed afterwards (balance_leaves).
+    return [expr {[quantile [sampled_arrivals $sinks] 0.99] - 25.0 + $::band_lead_ps}]
+  } else {
+    return [sampled_arrival $sinks]
+  }
 }
 
 # Delay chains ahead of the groups' root buffers until every group meets
@@ -239,13 +274,13 @@ proc balance_roots {groups insertion_ps buffer gain} {
       set target [tcl::mathfunc::max {*}[dict values $arrivals]]
     }
     set delayed 0
-    dict for {group value} $arrivals {
+    dict for {root value} $arrivals {
       set deficit [expr {$target - $value}]
-      puts [format "clock tree: roots, pass %d, group %s at %.1f ps, %.1f ps short of %.1f" \
-        $pass $group $value $deficit $target]
+      puts [format "clock tree: roots, pass %d, root %s at %.1f ps, %.1f ps short of %.1f" \
+        $pass $root $value $deficit $target]
       if {$deficit > $gain} {
         set block [ord::get_db_block]
-        delay_pin [[$block findInst clk_root_$group] findITerm A] [expr {int($deficit / $gain)}] \
+        delay_pin [[$block findInst $root] findITerm A] [expr {int($deficit / $gain)}] \
           $buffer clk_root_delay
         incr delayed
       }
