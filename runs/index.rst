@@ -329,6 +329,26 @@ the stage that measures them.
      - 12 route markers, 3 shorts (sign-off)
      - 6,490.6
      - :doc:`tile_second_route`, runs/signoff.csv
+   * - 31
+     - are_top
+     - route stage on run 30's tree; two detailed passes, then stopped by the abstract swap before its database was written
+     - not reported
+     - not reported
+     - not repaired
+     - global route not recorded
+     - 16,873 violations after pass 1 (31,128 after pass 0)
+     - 181,825 (run 30)
+     - :doc:`top_route`
+   * - 33
+     - are_tile
+     - pushes at the west edge's south end; route stopped twice to keep memory for run 31
+     - -10.8 placed, -9.2 after the tree, +5.4 after global route
+     - -97.9, -17.8, 0.0
+     - +20.1 SS, +5.7 FF after global route
+     - 0 at global route; 15 router violations after 7 passes when stopped
+     - not run
+     - 6,525 after global route
+     - :doc:`tile_second_route`
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

@@ -363,3 +363,20 @@ windows), ir, power (22.0 mW), equiv, rtl, bench, coverage and mutants
 (30 of 30 and 18 of 20, survivors 99 and 111). The figures are in
 runs/signoff.csv: cell area 6,490.6 um2, die 10,107.8 um2, core
 9,887.5 um2, 221,060 um of wire.
+
+Run 33: the pushes at the west edge's south end
+-----------------------------------------------
+
+Run 33 places the west edge's pins with ``in_push`` first, at the south
+end beside the queues (a branch of the flow, built in a build folder of
+its own; the change to flow/are_tile/config.tcl is not yet on main, since
+CI places the tile and has not run with it). Placement came to -10.8 ps
+(TNS -97.9 ps), the tree stage to -9.2 ps (TNS -17.8 ps) on lane logic
+with every push path met (run 28: -29.0 ps on ``in_push[7]``), and the
+global route after repair to +5.4 ps at SS, hold +20.1 ps at SS and
++5.7 ps at FF (run 28: -21.0 ps). The detailed route went 15,109, 2,589,
+2,256, 96, 20, 15 and 15 violations in its first seven passes (run 28:
+17,677, 4,095, 3,588 and 698 in its first four). Both attempts were
+stopped by a memory guard that gave the top's route (run 31, 31 GB)
+priority: at 14.7 GB the tile's router and the top's did not fit in the
+machine's 47 GB together. The route is to run again alone.

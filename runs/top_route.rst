@@ -475,3 +475,31 @@ The stage was stopped after the global route. Its detailed pass would have
 run into that strip, and run 25's first pass peaked at 32.9 GB, which with
 the tile's route and ECO on the same machine left no room. Whether the
 layer adjustments shorten the detailed route is therefore not yet known.
+
+Run 31: two detailed passes, stopped by the abstract swap
+---------------------------------------------------------
+
+The route stage ran by make on run 30's tree database
+(``make build/are_top/5_route.odb THREADS=4``, 12 router threads). The
+global route with ten rounds took about 45 minutes with pin access.
+``-droute_end_iter 1`` runs passes 0 and 1, not one pass: pass 0 took
+1 h 42 min and ended with 31,128 violations (peak 31.7 GB), pass 1 took
+1 h 48 min and ended with 16,873, with 3,472 mm of wire::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    651      0    665      0     87      0     88      0
+    EOL                  0    235      0    486      0    452      0    308      0     52      0     32
+    Metal Spacing       10    191      0    734      0    215      0    497      0    117      0     32
+    Short                0    721     92   1270     30    728     39    622     12    139      9     65
+    eolKeepOut           0   1053      0   1634      0   2597      0   1532      0    266      0     99
+
+The stage then stopped before writing its database::
+
+    [WARNING ODB-0229] Error: library (are_tile) already exists
+    Error: route.tcl, 144 route: no are_tile in build/are_tile/cts_views/are_tile.lef
+
+The tiles' abstract is read into a library of its own, named after the
+file, and the placed tile's library already has the name ``are_tile``.
+The stage now reads the abstract from a copy under another name and
+writes the routed database to ``scratch/5_route_drt.odb`` before the
+swap. The top therefore still has no routed database, GDS or sign-off run.
