@@ -36,7 +36,7 @@ north-east quarter notched out.
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 26); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
 | tile route | no router violations | run 26: none after eight passes; run 28: 18 after 15 passes, in the south-east corner; WNS -33.9 ps at SS on the extracted wires, -4.5 ps after 34 Vt swaps (`make are_tile-eco`), hold +0.3 ps at FF: not met | runs/tile_second_route.rst |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 28, partial sign-off (routing, lvs, electrical, slack): setup -4.4 ps at SS on 3 push endpoints, hold met, 12 route markers and 3 shorts in the south-east corner, 8 slew pins over 320 ps, all four in signoff/pending; the whole sign-off last ran on run 26 (21 checks passing, runs/signoff.csv); top: not routed, no sign-off run | `signoff run signoff/are_tile.toml --only routing,lvs,electrical,slack` on run 28 |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 28, partial sign-off (routing, lvs, electrical, slack): setup -4.4 ps at SS on 3 push endpoints, hold met, 12 route markers and 3 shorts in the south-east corner, 8 slew pins over 320 ps, all four in signoff/pending; whole sign-off on run 28 (run 32): 22 checks pass, routing, lvs, slack and electrical open (runs/signoff.csv); top: not routed, no sign-off run | `signoff run signoff/are_tile.toml --record` on run 28 |
 
 ## State
 
@@ -68,9 +68,16 @@ SS and hold by 111.8 ps at FF (run 30); its tile pins spread over 200 ps at
 SS, and the port registers meet review finding R15 at FF but not at SS
 (runs/top_clock_tree.rst). Holding the roots beside the port (run 29) made
 every figure worse and was taken back. The top's route stage holds M2 and
-M3 back more than the layers above and runs one detailed pass; it has not
-yet run on a usable tree (runs/top_route.rst), so the top has no routed
-database, GDS or sign-off run. signoff/pending lists the tile's open checks.
+M3 back more than the layers above and runs two detailed passes; run 31
+ended them with 16,873 violations and then stopped on the swap back to the
+tiles' abstract before writing its database (fixed since, not yet run), so
+the top has no routed database, GDS or sign-off run (runs/top_route.rst).
+Run 30's tree weighed only 6 of the 16 tile pins, since the tree builder
+had cloned the tiles' root; the tree stage now weighs every clone, and has
+not yet run with it (runs/top_clock_tree.rst). The tile's whole sign-off
+ran on run 28 (run 32: 22 checks pass, the four pending rows open), and
+run 33, with the pushes at the west edge's south end, reached +5.4 ps at
+global route; its route has not finished (runs/tile_second_route.rst). signoff/pending lists the tile's open checks.
 `make handoff` collects the hand-off views of both levels; it has run for
 the tile only (run 26).
 Flat timing across the hierarchy has a script (`make flat-timing`) that has
