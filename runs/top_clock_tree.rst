@@ -507,3 +507,68 @@ clock gates' groups, whose clones' sinks were left out of their means.
 The hold misses of run 30 follow: its worst are tile 7's residual
 writes into its macro (-96.1 ps at FF, tile 7's pin being the earliest)
 and tile 10's feed registers into the tile (-86.0 ps).
+
+Run 34: the tree with every root and clone weighed
+---------------------------------------------------
+
+Run 34 took the top from placement (run 30's tile views, the routed tile
+of run 28) with the tree stage that weighs and delays each group root and
+each of the tree builder's clones on its own sinks. Placement ended at
+-5.9 ps at SS. The tree stage (77 min at 4 threads) logged::
+
+  clock tree: roots, pass 1, root clk_root_tiles at 895.1 ps, 11.2 ps short of 906.3
+  clock tree: roots, pass 1, root clone_1_clk_root_tiles at 904.7 ps, 1.7 ps short of 906.3
+  clock tree: tile pins, pass 0, target 906.3 ps, worst offset 199.5 ps, 15 delayed
+  clock tree: tile pins, pass 2, target 906.3 ps, worst offset 50.2 ps, 0 delayed
+
+The clock report (``make are_top-clock-report``) on its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 30
+     - run 34
+   * - tile pins at SS (16)
+     - 481.9 to 687.5 ps (206 ps)
+     - 759.9 to 872.9 ps (113 ps), mean 816.9 ps
+   * - tile pins at FF
+     - 311.8 to 498.2 ps
+     - 429.9 to 504.5 ps (75 ps)
+   * - register mean at SS, FF
+     - 917.3, 510.6 ps
+     - 1,190.1, 646.1 ps
+   * - input band at SS against the mean
+     - +1.2 to +51.5 ps, 2,146 of 8,482 beyond 30 ps
+     - -3.3 to +48.0 ps, 1,982 of 8,487 beyond 30 ps
+   * - west band at SS
+     - -32.9 to -1.1 ps, 245 of 1,035 beyond
+     - -50.0 to -23.5 ps, 872 of 1,035 beyond
+   * - both bands at FF
+     - within 30 ps
+     - within 30 ps (input -19.6 to +14.7, west -16.0 to +3.4)
+   * - setup at SS after repair
+     - -102.8 ps
+     - -112.7 ps (TNS -9,557.8 ps)
+   * - hold at SS, FF after repair
+     - -93.3, -111.8 ps
+     - -155.3, -150.5 ps (TNS -46,473.5 and -25,437.0 ps)
+
+The tile pins' mean plus the tile's insertion delay (376 ps at SS) comes
+to 1,193 ps, within 3 ps of the register mean: the tiles are now balanced
+against the registers as a whole, and their spread has halved. Review
+finding R15 stays met at FF and not at SS.
+
+The sinks themselves now spread further: the clock's 16,574 sinks lie
+from 1,116.8 to 1,418.2 ps at SS (mean 1,190.1 ps), and the deepest
+branches of the register tree ``clk_main`` (4,899 sinks) pass long-wire
+buffers (``wire41223``, ``wire41224``, BUFx24 and BUFx12f in LVT) that the
+tree builder's ``-repair_clock_nets`` put on its long nets. The worst hold
+miss is a scan shift inside tile 0's residual memory block: in the hold
+report, with the 5% derate, the launching register's clock arrives through
+the macros' gated read clock at 1,093.8 ps and the capturing register's
+through a ``clk_main`` leaf at 1,496.2 ps. The hold repair stopped with
+185 buffers (RSZ-0064). The next step for the tree is to even out
+``clk_main``'s leaves and to balance the macro blocks' gated read clocks
+against the register tree's leaves around them, not against its root;
+this has not been tried.
