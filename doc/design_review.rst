@@ -170,12 +170,13 @@ are not built yet are marked so.
        tile's measured insertion delay.
      - clock arrival at the port registers against the mean after the
        clock tree, at SS and FF (``make are_top-clock-report``,
-       runs/top_clock_tree.rst, run 30 after repair: met at FF in both
-       bands; at SS the input band lies from +1.2 to +51.5 ps, 2,146 of
-       8,482 registers beyond 30 ps, and the west band from -32.9 to
-       -1.1 ps, 245 of 1,035 beyond, not met; the tile pins spread from
-       481.9 to 687.5 ps at SS; on placement parasitics, not yet on a
-       routed top)
+       runs/top_clock_tree.rst, run 34 after repair: met at FF in both
+       bands; at SS the input band lies from -3.3 to +48.0 ps, 1,982 of
+       8,487 registers beyond 30 ps, and the west band from -50.0 to
+       -23.5 ps, 872 of 1,035 beyond, not met; the tile pins spread from
+       759.9 to 872.9 ps at SS, and their mean with the tile's insertion
+       delay lies within 3 ps of the register mean; on placement
+       parasitics, not yet on a routed top)
    * - R16
      - A core reset while the consumer holds unread results returns the
        engine's result credits to 16, and the next 16 results overrun the
