@@ -341,7 +341,7 @@ the stage that measures them.
      - :doc:`top_route`
    * - 33
      - are_tile
-     - pushes at the west edge's south end; route stopped twice to keep memory for run 31
+     - pushes at the west edge's south end; route stopped three times to keep memory for runs 31 and 34
      - -10.8 placed, -9.2 after the tree, +5.4 after global route
      - -97.9, -17.8, 0.0
      - +20.1 SS, +5.7 FF after global route
@@ -349,6 +349,26 @@ the stage that measures them.
      - not run
      - 6,525 after global route
      - :doc:`tile_second_route`
+   * - 34
+     - are_top
+     - from placement with the tree stage that weighs every root and clone; route with one detailed pass
+     - -5.9 placed, -112.7 after the tree; ROUTE_WNS
+     - -9,557.8 after the tree; ROUTE_TNS
+     - -155.3 SS, -150.5 FF after the tree (185 hold cells, RSZ-0064)
+     - ROUTE_OVERFLOW
+     - ROUTE_DRC
+     - 181,537 after the tree
+     - :doc:`top_clock_tree`, :doc:`top_route`
+   * - 35
+     - are_tile
+     - ECO stage with the slew step on run 28's route (36 swaps), final, GDS, views, whole sign-off
+     - -4.5 final, -4.4 (sign-off)
+     - -6.4 (sign-off)
+     - +0.3 (sign-off)
+     - 18 router violations (run 28)
+     - 12 route markers, 3 shorts (sign-off); electrical passes
+     - 6,490.6
+     - :doc:`tile_second_route`, runs/signoff.csv
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

@@ -380,3 +380,34 @@ global route after repair to +5.4 ps at SS, hold +20.1 ps at SS and
 stopped by a memory guard that gave the top's route (run 31, 31 GB)
 priority: at 14.7 GB the tile's router and the top's did not fit in the
 machine's 47 GB together. The route is to run again alone.
+
+A third attempt (the route stage alone, from the tree database) passed its
+global route and its first two detailed passes (15,119 and 2,536
+violations) and was stopped in its third pass, this time to leave the
+machine's memory and cores to run 34's detailed route on the top, which
+peaks near 32 GB. Run 33 has still no routed database.
+
+Run 35: the ECO stage with its slew step
+----------------------------------------
+
+The ECO stage now also gives the RVT drivers of nets over the slew limit
+their LVT twins. Run 35 ran the stage (``make are_tile``, which reran
+only the ECO, final, GDS, picture and view stages) on run 28's routed
+and extracted database::
+
+  eco: 36 cells swapped
+
+Its final stage reports -4.5 ps at SS (TNS -6.9 ps), hold +9.5 ps at SS
+and +0.3 ps at FF. The whole sign-off of run 35
+(``signoff run signoff/are_tile.toml -j 4 --record``, 61 min) ends::
+
+    SIGNOFF OPEN are_tile (not signed off): 23 passed; open: routing, lvs,
+    slack; not applicable: frozen, macros, antenna, rebuilt, levels,
+    goals, faults, record
+
+electrical passes (13 of 13), where run 32 had 8 pins over 320 ps in each
+mode; its pending row was removed after a run of that check alone found
+nothing under it. The swaps keep each cell's footprint, so setup (-4.4 ps
+on the three push endpoints), the 3 shorts, the 12 route markers and the
+figures in runs/signoff.csv (cell area 6,490.6 um2, 22.0 mW) are those of
+run 32.

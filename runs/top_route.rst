@@ -503,3 +503,63 @@ file, and the placed tile's library already has the name ``are_tile``.
 The stage now reads the abstract from a copy under another name and
 writes the routed database to ``scratch/5_route_drt.odb`` before the
 swap. The top therefore still has no routed database, GDS or sign-off run.
+
+Run 34: one detailed pass on the clone-aware tree
+-------------------------------------------------
+
+Run 34 routed its own tree database (runs/top_clock_tree.rst) with one
+detailed pass (``-droute_end_iter 0``), by make, at 12 router threads.
+The global route's ten rounds left 14,021 overflow (run 29: 17,010), of
+it 4,976 on M5, 4,627 on M3 and 3,932 on M7, with 19.3% of the resources
+in use and 3,645 mm of wire. The detailed pass took 2 h 07 min (peak
+31.4 GB, while the tile's sign-off and a CI run shared the machine for
+part of it) and left 33,578 violations, with 3,442 mm of wire::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    770      0    918      0    124      0    138      0
+    EOL                  0    600      0    631      0    638      0    310      0     57      0     45
+    Metal Spacing       33    513      0   1095      0    480      0    652      0   1574      0     67
+    Recheck             23   3096      0   2258      0   1157      0    466      0    209      0     19
+    Short                0   1842    137   1242     66   1083     97   1184     23    393     27    334
+    eolKeepOut           0   3303      0   1974      0   3563      0   1827      0    474      0    136
+
+Run 31's first pass had left 31,128. One pass is far from a clean route:
+the figures that follow from it (timing on the extracted wires, shorts)
+are those of a route with these violations in it.
+
+The stage's timing on the global-route wires, without repair, is
+-576.7 ps at SS (TNS -140,391 ps) and -118.6 ps at FF, hold -335.8 ps at
+SS and -166.7 ps at FF. The worst path runs from ``midway_ovf[41]_reg``
+to ``u_counters.ovf_rows[19]_reg``, where the repeater ``wire19327``
+(BUFx3) takes 524 ps on a detoured wire. The route stage repairs nothing
+(see above), so these are not sign-off figures.
+
+The final stage (fill, the database, DEF, netlist, extraction with the
+kit's cut resistances, reports at SS and FF; 10 min) and the GDS stage
+(``make build/are_top/6_final.gds``, 654 MB of GDS with the tiles' GDS
+and the kit's cell layouts) ran on run 34's route. On the extracted
+wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup
+     - -445.3 ps (TNS -94,609 ps)
+     - +119.8 ps
+   * - hold
+     - -303.9 ps (TNS -95,421 ps)
+     - -162.0 ps (TNS -119,507 ps)
+
+The worst setup path runs from ``u_port_ctrl_7.capture_valid_reg`` to
+tile 0's input: its launching register hangs on a band leaf behind the
+delay buffer ``leaf_clock_delay41626``, a BUFx2 whose one load, the leaf
+buffer, comes with 28.3 fF, most of it wire, at a 235 ps slew (171 ps of
+delay), and the data crosses the die through BUFx12f repeaters. The worst hold miss is the input port ``ctb0_slot[5]``
+into ``u_port_ctrl_0.g_entry[3].entry[5]_reg`` (-303.9 ps at SS), where
+the register's clock arrives late against the port's budget. The tree
+stage's delay buffers are BUFx2 cells for a short wire to one input; where
+they stand and what wire they drive has not been read yet, and is the next
+thing to read.

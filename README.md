@@ -28,10 +28,10 @@ north-east quarter notched out.
 | SLVT share, every level | at most 28% | tile 0%, top 0% after synthesis, placement and the clock tree | runs/ runs 23 and 25, `make vt-census-are_tile vt-census-are_top` |
 | tile clock tree, SS | insertion recorded, registers within the port skew bound | 425.4 ps mean insertion at SS (408.3 to 445.0 ps), 215.9 ps at FF; WNS -24.5 ps, hold +18.1 ps at SS and +2.2 ps at FF after the tree | runs/tile_second_route.rst, run 23 |
 | tile global route | no overflow | run 26: 0 overflow on M2 to M5, 31.8% used; run 28, with the kit's cut resistances in the estimate: WNS -21.0 ps, hold +4.0 ps at FF after repair | runs/tile_second_route.rst |
-| top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 30: met at FF (input band -19.1 to +17.2 ps, west band -4.4 to +10.1 ps); not met at SS (input band +1.2 to +51.5 ps, 2,146 of 8,482 beyond 30 ps; west band -32.9 to -1.1 ps, 245 of 1,035 beyond); register mean 917.3 ps at SS, 510.6 ps at FF; tile pins 481.9 to 687.5 ps at SS | runs/top_clock_tree.rst, `make are_top-clock-report` |
-| top after the clock tree, SS and FF | setup and hold met | run 30: setup -102.8 ps (TNS -5,396 ps) at SS, +213.8 ps at FF; hold -93.3 ps at SS and -111.8 ps at FF (TNS -73,847 ps) after 745 hold cells, the repair stopped (RSZ-0064); 101,390 cells, 73.2% RVT, 26.8% LVT: not met | runs/top_clock_tree.rst |
-| top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage; run 29, with M2 and M3 held back more: 17,010 after ten rounds, all of it beside the clock port where run 29's tree put its roots and delay chains (576 after ten rounds in a scratch route of run 25's placement): not met | runs/top_route.rst |
-| top detailed route | no router violations | run 25: 55,293 violations after the first pass (1 h 52 min at 12 threads), stopped in the second pass; run 21: 255,814 after its first pass | runs/top_route.rst |
+| top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 34: met at FF (input band -19.6 to +14.7 ps, west band -16.0 to +3.4 ps); not met at SS (input band -3.3 to +48.0 ps, 1,982 of 8,487 beyond 30 ps; west band -50.0 to -23.5 ps, 872 of 1,035 beyond); register mean 1,190.1 ps at SS, 646.1 ps at FF; tile pins 759.9 to 872.9 ps at SS (run 30: 481.9 to 687.5 ps) | runs/top_clock_tree.rst, `make are_top-clock-report` |
+| top after the clock tree, SS and FF | setup and hold met | run 34: setup -112.7 ps (TNS -9,558 ps) at SS, +201.3 ps at FF; hold -155.3 ps at SS and -150.5 ps at FF after 185 hold cells, the repair stopped (RSZ-0064); 98,294 cells, 72.0% RVT, 28.0% LVT: not met | runs/top_clock_tree.rst |
+| top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage; run 29, with M2 and M3 held back more: 17,010 after ten rounds; run 34: 14,021 after ten rounds (M5 4,976, M3 4,627, M7 3,932); setup -576.7 ps and hold -335.8 ps at SS on its wires, without repair: not met | runs/top_route.rst |
+| top detailed route | no router violations | run 34: 33,578 violations after its one pass (2 h 07 min at 12 threads, 3,442 mm of wire); run 31: 16,873 after two passes, database lost; run 25: 55,293 after the first pass: not met | runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.6% of lines (464 of 466), 97.9% of branches (232 of 237), with the flush probes of the formats test | `signoff run signoff/are_top.toml --only bench,coverage,mutants`, runs/mutants.rst |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 26); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
