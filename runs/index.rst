@@ -351,13 +351,13 @@ the stage that measures them.
      - :doc:`tile_second_route`
    * - 34
      - are_top
-     - from placement with the tree stage that weighs every root and clone; route with one detailed pass
-     - -5.9 placed, -112.7 after the tree; ROUTE_WNS
-     - -9,557.8 after the tree; ROUTE_TNS
-     - -155.3 SS, -150.5 FF after the tree (185 hold cells, RSZ-0064)
-     - ROUTE_OVERFLOW
-     - ROUTE_DRC
-     - 181,537 after the tree
+     - from placement with the tree stage that weighs every root and clone; route with one detailed pass, final, GDS
+     - -5.9 placed, -112.7 after the tree, -576.7 at global route, -445.3 final (extracted)
+     - -9,557.8 after the tree, -94,609 final
+     - -155.3 SS, -150.5 FF after the tree (185 hold cells, RSZ-0064); -303.9 SS, -162.0 FF final
+     - 14,021 after ten global rounds
+     - 33,578 router violations after one pass; no sign-off run
+     - 181,537
      - :doc:`top_clock_tree`, :doc:`top_route`
    * - 35
      - are_tile

@@ -563,3 +563,45 @@ the register's clock arrives late against the port's budget. The tree
 stage's delay buffers are BUFx2 cells for a short wire to one input; where
 they stand and what wire they drive has not been read yet, and is the next
 thing to read.
+
+Flat timing of run 34
+~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` read the final netlists of the top (run 34) and of
+the tile (run 35), with each of the 16 tile instances on the tile's own
+parasitics, in one sta session a mode and corner (about 20 min and
+12.4 GB each). The func sessions ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (TNS)
+     - hold WNS (TNS)
+     - the top's own final report
+     - registers inside the tiles, paths from the top included
+   * - func, SS
+     - -463.6 ps (-175,246 ps)
+     - -329.4 ps (-172,154 ps)
+     - setup -445.3 ps, hold -303.9 ps
+     - setup -396.6 ps, hold -50.8 ps
+   * - func, FF
+     - +99.5 ps
+     - -158.0 ps (-110,203 ps)
+     - setup +119.8 ps, hold -162.0 ps
+     - setup +172.7 ps, hold -106.5 ps
+
+Every loaded net was annotated (0 unannotated, 59 unloaded), and nothing
+was unconstrained. Read flat, setup at SS is 18.3 ps worse than the top's
+own report on the tiles' timing views and hold 25.5 ps worse; at FF setup
+is 20.3 ps worse and hold 4.0 ps better. The tiles' registers miss hold by
+up to 106.5 ps at FF on paths that enter from the top, which the tile's
+own sign-off (+0.3 ps) cannot see. The shift sessions had not ended when
+this was written; build/flat/summary.txt gives all four once
+``make flat-timing`` ends.
+
+A sign-off run of the top's timing checks alone
+(``signoff run signoff/are_top.toml --only timing -j 4``, its own output
+folder) was started on run 34's final database at the same time and had
+printed no check's result after 40 minutes, when this was written. The top
+has no sign-off figure yet.

@@ -7,11 +7,13 @@ forward, and returns one result chunk per cycle. It is hardened on ASAP7 for
 1.0 GHz at SS (0.63 V, 100 C) as 16 copies of the tile `are_tile` inside the
 L-shaped control top `are_top`, with 16 residual SRAMs.
 
-![placed top](doc/images/are_top_place.png)
+![routed top](doc/images/are_top_route.png)
 
-The picture is the placed top of run 10: 16 tiles as abstracts with their
-residual macros to the west, cell density as a heat map, and the
-north-east quarter notched out.
+The picture is the routed top of run 34 (`make build/are_top/6_final.png`):
+16 tiles as abstracts, the top's wires over and between them after one
+detailed pass, and the north-east quarter notched out. The placed top of
+run 10 is in doc/images/are_top_place.png, the routed tile of run 35 in
+doc/images/are_tile_route.png.
 
 ## Targets and results
 
@@ -36,7 +38,7 @@ north-east quarter notched out.
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 26); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
 | tile route | no router violations | run 26: none after eight passes; run 28: 18 after 15 passes, in the south-east corner; WNS -33.9 ps at SS on the extracted wires, -4.5 ps after 34 Vt swaps (`make are_tile-eco`), hold +0.3 ps at FF: not met | runs/tile_second_route.rst |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 28, partial sign-off (routing, lvs, electrical, slack): setup -4.4 ps at SS on 3 push endpoints, hold met, 12 route markers and 3 shorts in the south-east corner, 8 slew pins over 320 ps, all four in signoff/pending; whole sign-off on run 28 (run 32): 22 checks pass, routing, lvs, slack and electrical open (runs/signoff.csv); top: not routed, no sign-off run | `signoff run signoff/are_tile.toml --record` on run 28 |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 35 (run 28's route with the ECO stage's Vt and slew swaps), whole sign-off: 23 checks pass, routing, lvs and slack open (setup -4.4 ps at SS on 3 push endpoints, hold +0.3 ps, 12 route markers and 3 shorts in the south-east corner), all three in signoff/pending; top: routed with 33,578 router violations, final and GDS (run 34), no sign-off run yet | `signoff run signoff/are_tile.toml --record` on run 35, runs/signoff.csv |
 
 ## State
 
@@ -59,29 +61,31 @@ top's synthesised netlist pass.
 Open: routing and sign-off. The tile (run 28) is routed with the kit's cut
 resistances in its extraction and estimates, as the sign-off extracts, and
 a Vt-swap stage after the route (`make are_tile-eco`) took its extracted
-setup from -33.9 ps to -4.5 ps at SS. Its detailed route ended with 18
-router violations after 15 passes in the south-east corner, and its
-remaining setup miss is the push of queue 7, which crosses the tile from
-the west edge to the queue's clock gates on the south edge
-(runs/tile_second_route.rst). The top's tree misses setup by 102.8 ps at
-SS and hold by 111.8 ps at FF (run 30); its tile pins spread over 200 ps at
-SS, and the port registers meet review finding R15 at FF but not at SS
-(runs/top_clock_tree.rst). Holding the roots beside the port (run 29) made
-every figure worse and was taken back. The top's route stage holds M2 and
-M3 back more than the layers above and runs two detailed passes; run 31
-ended them with 16,873 violations and then stopped on the swap back to the
-tiles' abstract before writing its database (fixed since, not yet run), so
-the top has no routed database, GDS or sign-off run (runs/top_route.rst).
-Run 30's tree weighed only 6 of the 16 tile pins, since the tree builder
-had cloned the tiles' root; the tree stage now weighs every clone, and has
-not yet run with it (runs/top_clock_tree.rst). The tile's whole sign-off
-ran on run 28 (run 32: 22 checks pass, the four pending rows open), and
-run 33, with the pushes at the west edge's south end, reached +5.4 ps at
-global route; its route has not finished (runs/tile_second_route.rst). signoff/pending lists the tile's open checks.
+setup from -33.9 ps to -4.5 ps at SS and, since run 35, clears the slew
+pins too. Its detailed route ended with 18 router violations after 15
+passes in the south-east corner, and its remaining setup miss is the push
+of queue 7, which crosses the tile from the west edge to the queue's clock
+gates on the south edge (runs/tile_second_route.rst). Run 33 moves the
+pushes to the west edge's south end and met setup at global route; its
+detailed route has not yet run to its end, and that pin order is not on
+main. The top (run 34) now has a routed database, final stage and GDS
+from make, but one detailed pass left 33,578 router violations, and on
+its extracted wires it misses setup by 445.3 ps and hold by 303.9 ps at
+SS (runs/top_route.rst). Its tree weighs every root and clone of the tree
+builder, and the tile pins spread over 113 ps at SS (206 ps in run 30);
+the port registers meet review finding R15 at FF and not at SS, and the
+register tree's leaves and the tree stage's delay buffers are the next
+causes to read (runs/top_clock_tree.rst). The top has not run sign-off:
+a run of its timing checks alone (`--only timing`) was started on run 34
+and had not ended when this was written.
+signoff/pending lists the tile's open checks.
 `make handoff` collects the hand-off views of both levels; it has run for
 the tile only (run 26).
-Flat timing across the hierarchy has a script (`make flat-timing`) that has
-run on placed stand-ins only. The recovery ECO and the leakage report are
+Flat timing across the hierarchy (`make flat-timing`) ran in func mode on
+run 34 and run 35's tile: -463.6 ps setup and -329.4 ps hold at SS,
++99.5 ps and -158.0 ps at FF, within 26 ps of the top's own final report
+(runs/top_route.rst); its shift sessions had not ended.
+The recovery ECO and the leakage report are
 not run. The design is not signed off, and RTL freeze is not declared.
 doc/design_review.rst lists each review finding with the run that covers
 it.
@@ -98,7 +102,7 @@ what the flow builds.
 |---|---|
 | `make ci` | the test command: model unit tests, bench on both levels with mutants, the tile's flow through placement, early sign-off of both levels, floorplan check of the placed tile |
 | `make are_tile` | tile from synthesis through routing, its GDS, pictures and views |
-| `make are_top` | top from synthesis through GDS, with the tile's views (its detailed route does not finish yet, runs/top_route.rst) |
+| `make are_top` | top from synthesis through GDS, with the tile's views (its detailed route runs one pass, runs/top_route.rst) |
 | `make LEVEL-cts`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | a level up to one stage |
 | `make are_tile-eco` | the tile's Vt swaps on its routed and extracted database, which its final stage starts from |
 | `make checks` | the project's own checks |
