@@ -596,8 +596,11 @@ was unconstrained. Read flat, setup at SS is 18.3 ps worse than the top's
 own report on the tiles' timing views and hold 25.5 ps worse; at FF setup
 is 20.3 ps worse and hold 4.0 ps better. The tiles' registers miss hold by
 up to 106.5 ps at FF on paths that enter from the top, which the tile's
-own sign-off (+0.3 ps) cannot see. The shift sessions had not ended when
-this was written; build/flat/summary.txt gives all four once
+own sign-off (+0.3 ps) cannot see. The shift session at SS ended with setup
++199.5 ps and hold -303.9 ps (TNS -70,836 ps), registers inside the tiles
+at hold +18.6 ps, and 176,212 endpoints unconstrained, a count that has
+not been read further. The shift session at FF had not ended when this
+was written; build/flat/summary.txt gives all four once
 ``make flat-timing`` ends.
 
 A sign-off run of the top's timing checks alone

@@ -84,7 +84,7 @@ the tile only (run 26).
 Flat timing across the hierarchy (`make flat-timing`) ran in func mode on
 run 34 and run 35's tile: -463.6 ps setup and -329.4 ps hold at SS,
 +99.5 ps and -158.0 ps at FF, within 26 ps of the top's own final report
-(runs/top_route.rst); its shift sessions had not ended.
+(runs/top_route.rst); shift at SS: +199.5 ps setup, -303.9 ps hold; shift at FF had not ended.
 The recovery ECO and the leakage report are
 not run. The design is not signed off, and RTL freeze is not declared.
 doc/design_review.rst lists each review finding with the run that covers
