@@ -369,6 +369,16 @@ the stage that measures them.
      - 12 route markers, 3 shorts (sign-off); electrical passes
      - 6,490.6
      - :doc:`tile_second_route`, runs/signoff.csv
+   * - 36
+     - are_tile
+     - the tile again from its RTL on a new machine, by make: route (5 router violations after 16 passes), ECO (36 swaps), final, GDS, views; whole sign-off
+     - -29.0 after the tree, -21.0 at global route, -4.4 final, -2.7 (sign-off)
+     - -7.4 final
+     - +9.5 SS, +0.2 FF final; +0.3 (sign-off)
+     - 0
+     - 3 route markers, 1 drc marker, no short (sign-off)
+     - 6,490.6 (sign-off)
+     - :doc:`tile_second_route`, runs/signoff.csv
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

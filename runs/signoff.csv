@@ -6,10 +6,10 @@ are_tile,core_area_um2,9887.47
 are_tile,die_area_um2,10107.8
 are_tile,excepted_endpoints,0
 are_tile,exceptions,4
-are_tile,hold_slack_ns,0.000322
+are_tile,hold_slack_ns,0.000347
 are_tile,period_ns,1
-are_tile,power_mw,21.9945
-are_tile,setup_slack_ns,-0.004367
+are_tile,power_mw,21.9947
+are_tile,setup_slack_ns,-0.002691
 are_tile,synth_cells,36960
 are_tile,timed_endpoints,29122
-are_tile,wire_length_um,221056
+are_tile,wire_length_um,221060

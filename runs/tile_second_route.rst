@@ -411,3 +411,58 @@ nothing under it. The swaps keep each cell's footprint, so setup (-4.4 ps
 on the three push endpoints), the 3 shorts, the 12 route markers and the
 figures in runs/signoff.csv (cell area 6,490.6 um2, 22.0 mW) are those of
 run 32.
+
+Run 36: the tile again from its RTL on a new machine
+----------------------------------------------------
+
+The build cache was empty, so ``make are_tile THREADS=4
+are_tile_ROUTE_THREADS=12`` built the tile again from its RTL at the
+commit of run 35. Synthesis, placement, the tree and the global route gave
+run 28's figures exactly (-29.0 ps and -21.0 ps at SS after the tree and
+after the global route's repair, no overflow). The detailed route did not:
+its first pass ended with 17,687 violations against run 28's 17,677, and
+the passes then went 4,122, 3,561, 780, 330, 186, 136, 91, 33, 32, 26, 13,
+8, 6, 6 and 5, so that the route ended with 5 violations after 16 passes
+(run 28: 18 after 15), with 221,060 um of wire and 471,136 vias. The cause
+of the difference in the first pass was not traced. The route stage took
+1 h 49 min, beside the top's tree and route stages.
+
+The ECO stage swapped 34 cells on setup paths and 2 slew drivers
+(``eco: 36 cells swapped``), and the final stage reports -4.4 ps at SS
+(TNS -7.4 ps), hold +9.5 ps at SS and +0.2 ps at FF.
+
+The whole sign-off (``signoff run signoff/are_tile.toml -j 2 --record``,
+52 min) ended::
+
+    SIGNOFF FAIL are_tile (not signed off): 22 passed; failed: drc, lvs;
+    open: routing, slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 35
+     - run 36
+   * - slack
+     - -4.4 ps at SS, 3 endpoints
+     - -2.7 ps at SS, 1 endpoint (``in_push[7]`` to queue 7's entry gate)
+   * - hold
+     - +0.3 ps at FF
+     - +0.3 ps at FF
+   * - routing
+     - 12 markers
+     - 3 markers (2 cut spacing on V4, 1 spacing on M3)
+   * - lvs
+     - 3 shorts
+     - no short, no open
+   * - drc
+     - no judged marker
+     - 1 marker of V4.S.1-2-3 at 100.93, 4.52 um, on the route check's
+       cut-spacing marker there
+
+lvs failed only because its pending row no longer had anything under it,
+and drc because its marker had no pending row. The lvs row was removed and
+a drc row added, and the routing and slack rows now give run 36's figures.
+The sign-off has not run again with the corrected rows. The three route
+markers are the last of the router's five violations, in the south-east
+corner at queue 7's entries, as in run 28.
