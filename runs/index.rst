@@ -379,6 +379,16 @@ the stage that measures them.
      - 3 route markers, 1 drc marker, no short (sign-off)
      - 6,490.6 (sign-off)
      - :doc:`tile_second_route`, runs/signoff.csv
+   * - 37
+     - are_top
+     - the top again on a new machine, by make, on run 36's tile: placement and tree as run 34; route with one detailed pass, final, GDS
+     - -5.9 placed, -112.7 after the tree, -454.4 at global route, -435.4 final (extracted)
+     - -9,557.8 after the tree, -158,411 final
+     - -155.3 SS, -150.5 FF after the tree; -264.7 SS, -165.1 FF final
+     - 14,015 after ten global rounds
+     - 32,691 router violations after one pass
+     - 181,537
+     - :doc:`top_route`
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

@@ -608,3 +608,63 @@ A sign-off run of the top's timing checks alone
 folder) was started on run 34's final database at the same time and had
 printed no check's result after 40 minutes, when this was written. The top
 has no sign-off figure yet.
+
+Run 37: the top again on a new machine
+--------------------------------------
+
+With the build cache empty, make built the top again from its RTL at the
+same commit, on run 36's tile: its placed and tree-stage views, and the
+routed tile's views from the final stage on. Placement (-5.9 ps) and the
+tree stage (-112.7 ps at SS, hold -155.3 ps at SS and -150.5 ps at FF
+after 185 hold cells) repeated run 34 exactly. The route stage did not
+quite: ten global rounds left 14,015 overflow (run 34: 14,021), and the
+one detailed pass took 1 h 14 min at 12 threads (peak 30.8 GB) and left
+32,691 violations (run 34: 33,578) with 3,439 mm of wire and 1,094,432
+vias::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    761      0    851      0    110      0    113      0
+    EOL                  0    561      0    651      0    605      0    281      0     74      0     32
+    Metal Spacing       41    511      0   1139      0    456      0    661      0   1579      0     57
+    Recheck             20   2972      0   2202      0   1135      0    413      0    170      0     25
+    Short                0   1843    128   1216     56   1099     91   1068     17    379     33    350
+    eolKeepOut           0   3252      0   2022      0   3470      0   1666      0    484      0     97
+
+A first attempt at the route was stopped 50 minutes into its detailed
+pass, at 80%, by the memory guard, while the tile's sign-off and a scratch
+session shared the machine. The stage then ran again alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 34
+     - run 37
+   * - setup at SS on global-route wires, no repair
+     - -576.7 ps
+     - -454.4 ps (TNS -196,370 ps)
+   * - hold at SS on global-route wires
+     - -335.8 ps
+     - -329.7 ps
+   * - final, extracted: setup at SS
+     - -445.3 ps (TNS -94,609 ps)
+     - -435.4 ps (TNS -158,411 ps)
+   * - final: setup at FF
+     - +119.8 ps
+     - +90.7 ps
+   * - final: hold at SS
+     - -303.9 ps
+     - -264.7 ps (TNS -251,976 ps)
+   * - final: hold at FF
+     - -162.0 ps
+     - -165.1 ps (TNS -274,517 ps)
+
+The worst setup path is run 34's, from ``u_port_ctrl_7.capture_valid_reg``
+to tile 0's input. The worst hold path at SS now runs inside port 0's
+entry buffer (``tail_write[1]_reg`` to ``g_entry[1].entry[1]_reg``). The
+final stage took 6 min and the GDS 1 min (654 MB).
+
+The setup and hold TNS on the final stage's wires are well above run 34's
+while the worst paths moved by under 40 ps. Run 37 reads run 36's tile
+views where run 34 read run 35's; which endpoints make up the difference
+has not been read.
