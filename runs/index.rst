@@ -389,6 +389,26 @@ the stage that measures them.
      - 32,691 router violations after one pass
      - 181,537
      - :doc:`top_route`
+   * - 38
+     - are_top
+     - scratch tree stage from run 37's placement: late leaves moved onto nearby tree buffers, every group's leaves balanced
+     - -142.3 after the tree
+     - -18,147
+     - -284.2 SS, -144.5 FF after 27 hold cells (RSZ-0064)
+     - not run
+     - not run
+     - not recorded
+     - :doc:`top_clock_tree`
+   * - 39
+     - are_top
+     - scratch tree stage as run 38, the balance skipping buffers that drive buffers; stopped by the memory guard in its leaf balance
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not recorded
+     - :doc:`top_clock_tree`
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

@@ -572,3 +572,107 @@ through a ``clk_main`` leaf at 1,496.2 ps. The hold repair stopped with
 ``clk_main``'s leaves and to balance the macro blocks' gated read clocks
 against the register tree's leaves around them, not against its root;
 this has not been tried.
+
+The register tree's late leaves (runs 37 and 38)
+------------------------------------------------
+
+Run 37's tree stage repeated run 34's. Its tree database before repair
+(``5_cts_tree.odb``, placement estimates) was read sink by sink, each
+register traced up to its group's root (scratch sessions, not in the
+flow). At SS the 16,574 register clock pins have a mean of 1,179.4 ps and
+lie from 1,124.1 to 1,426.7 ps; 166 arrive more than 60 ps after the mean
+and 80 more than 100 ps after it, nearly all of them in ``clk_main``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - SS mean (ps)
+     - SS 5% to 95% (ps)
+     - SS latest (ps)
+   * - input band
+     - 8,496
+     - 1,184.9
+     - 1,171.1 to 1,200.0
+     - 1,208.2
+   * - west band
+     - 1,035
+     - 1,161.8
+     - 1,150.5 to 1,172.2
+     - 1,173.8
+   * - gated branches
+     - 2,144
+     - 1,173.6
+     - 1,145.4 to 1,196.7
+     - 1,247.4
+   * - the rest (``clk_main``)
+     - 4,899
+     - 1,176.1
+     - 1,145.3 to 1,220.7
+     - 1,426.7
+
+The late registers sit at the die's edges beside the tiles and memories:
+each tile's residual-memory controls and reset registers at the west edge
+(x = 15 to 30 um) and the sequencer's slot registers at the east end
+(x = 753 um). ``clk_main``'s tree has its root at (395, 242) um, and its
+branches to them run 300 um or more from the nearest branch point, through
+the long-wire buffers of ``-repair_clock_nets``. Tile 0's reset register,
+for example::
+
+    clkbuf_leaf_462_clk_main  BUFx12   at ( 15.6,  27.8)
+    wire41221                 BUFx24   at (160.9,  60.8)
+    max_length41222           BUFx24   at (321.5, 112.9)
+    clkbuf_6_48__f_clk_main   BUFx12   at (338.6, 112.6)
+
+The tree stage's delay chains then bring every group to the tiles' target,
+so every register's clock also passes 13 to 27 BUFx2 cells at the roots,
+and the clock port's net itself runs 240 um up to the roots through seven
+long-wire buffers.
+
+A scratch version of the stage moves each leaf buffer whose registers
+arrive more than 30 ps after the target onto the nearest tree buffer,
+within 150 um, of any group but the tiles' and below the same clock gate
+or port, that leaves it up to 250 ps early, removes the buffers that are
+left without loads, and delays every group's early leaves to the target.
+Applied to run 37's finished tree it moved 78 of 108 late leaves: 28
+registers then arrive more than 60 ps after the mean (166 before) and 6
+more than 100 ps after it (80), while the mean rose by 7.9 ps. A first
+draft that allowed any tree buffer as the new parent put ungated registers
+on gated clocks, and was discarded.
+
+Run 38 is the whole tree stage with that step, from run 37's placement.
+It was worse after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after repair
+     - run 37
+     - run 38
+   * - setup at SS
+     - -112.7 ps (TNS -9,558 ps)
+     - -142.3 ps (TNS -18,147 ps)
+   * - hold at SS
+     - -155.3 ps (TNS -46,471 ps)
+     - -284.2 ps (TNS -59,948 ps)
+   * - hold at FF
+     - -150.5 ps (TNS -25,437 ps)
+     - -144.5 ps (TNS -50,542 ps)
+   * - hold cells
+     - 185
+     - 27 (RSZ-0064)
+
+Its worst hold path runs from tile 10's output into its residual memory's
+write data, whose write clock arrived at 1,528 ps at SS: the leaf balance
+had put a chain of six delay buffers ahead of a long-wire buffer of the
+memories' tree and four more ahead of the buffer below it, so that the
+memory took both. A chain ahead of a buffer that drives further buffers
+delays everything below it, and the balance counted each buffer's deficit
+on its own.
+
+Run 39 ran the same stage with the balance leaving alone every buffer that
+drives further buffers, and with the memories' leaves out of it. It was
+stopped by the memory guard during its leaf balance, while the top's
+sign-off ran, and has no figures. Neither version is in the flow: the tree
+stage is still run 34's.

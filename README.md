@@ -9,10 +9,10 @@ L-shaped control top `are_top`, with 16 residual SRAMs.
 
 ![routed top](doc/images/are_top_route.png)
 
-The picture is the routed top of run 34 (`make build/are_top/6_final.png`):
+The picture is the routed top of run 37 (`make build/are_top/6_final.png`):
 16 tiles as abstracts, the top's wires over and between them after one
 detailed pass, and the north-east quarter notched out. The placed top of
-run 10 is in doc/images/are_top_place.png, the routed tile of run 35 in
+run 10 is in doc/images/are_top_place.png, the routed tile of run 36 in
 doc/images/are_tile_route.png.
 
 ## Targets and results
@@ -30,14 +30,14 @@ doc/images/are_tile_route.png.
 | SLVT share, every level | at most 28% | tile 0%, top 0% after synthesis, placement and the clock tree | runs/ runs 23 and 25, `make vt-census-are_tile vt-census-are_top` |
 | tile clock tree, SS | insertion recorded, registers within the port skew bound | 425.4 ps mean insertion at SS (408.3 to 445.0 ps), 215.9 ps at FF; WNS -24.5 ps, hold +18.1 ps at SS and +2.2 ps at FF after the tree | runs/tile_second_route.rst, run 23 |
 | tile global route | no overflow | run 26: 0 overflow on M2 to M5, 31.8% used; run 28, with the kit's cut resistances in the estimate: WNS -21.0 ps, hold +4.0 ps at FF after repair | runs/tile_second_route.rst |
-| top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 34: met at FF (input band -19.6 to +14.7 ps, west band -16.0 to +3.4 ps); not met at SS (input band -3.3 to +48.0 ps, 1,982 of 8,487 beyond 30 ps; west band -50.0 to -23.5 ps, 872 of 1,035 beyond); register mean 1,190.1 ps at SS, 646.1 ps at FF; tile pins 759.9 to 872.9 ps at SS (run 30: 481.9 to 687.5 ps) | runs/top_clock_tree.rst, `make are_top-clock-report` |
-| top after the clock tree, SS and FF | setup and hold met | run 34: setup -112.7 ps (TNS -9,558 ps) at SS, +201.3 ps at FF; hold -155.3 ps at SS and -150.5 ps at FF after 185 hold cells, the repair stopped (RSZ-0064); 98,294 cells, 72.0% RVT, 28.0% LVT: not met | runs/top_clock_tree.rst |
-| top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage; run 29, with M2 and M3 held back more: 17,010 after ten rounds; run 34: 14,021 after ten rounds (M5 4,976, M3 4,627, M7 3,932); setup -576.7 ps and hold -335.8 ps at SS on its wires, without repair: not met | runs/top_route.rst |
-| top detailed route | no router violations | run 34: 33,578 violations after its one pass (2 h 07 min at 12 threads, 3,442 mm of wire); run 31: 16,873 after two passes, database lost; run 25: 55,293 after the first pass: not met | runs/top_route.rst |
+| top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 34, repeated by run 37: met at FF (input band -19.6 to +14.7 ps, west band -16.0 to +3.4 ps); not met at SS (input band -3.3 to +48.0 ps, 1,982 of 8,487 beyond 30 ps; west band -50.0 to -23.5 ps, 872 of 1,035 beyond); register mean 1,190.1 ps at SS, 646.1 ps at FF; tile pins 759.9 to 872.9 ps at SS (run 30: 481.9 to 687.5 ps) | runs/top_clock_tree.rst, `make are_top-clock-report` |
+| top after the clock tree, SS and FF | setup and hold met | run 34, repeated by run 37: setup -112.7 ps (TNS -9,558 ps) at SS, +201.3 ps at FF; hold -155.3 ps at SS and -150.5 ps at FF after 185 hold cells, the repair stopped (RSZ-0064); 98,294 cells, 72.0% RVT, 28.0% LVT: not met | runs/top_clock_tree.rst |
+| top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage; run 29, with M2 and M3 held back more: 17,010 after ten rounds; run 37: 14,015 after ten rounds (M3 4,797, M5 4,539, M7 4,174; run 34: 14,021); setup -454.4 ps and hold -329.7 ps at SS on its wires, without repair: not met | runs/top_route.rst |
+| top detailed route | no router violations | run 37: 32,691 violations after its one pass (1 h 14 min at 12 threads, 3,439 mm of wire; run 34: 33,578); run 31: 16,873 after two passes, database lost: not met | runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.6% of lines (464 of 466), 97.9% of branches (232 of 237), with the flush probes of the formats test | `signoff run signoff/are_top.toml --only bench,coverage,mutants`, runs/mutants.rst |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 26); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
-| tile route | no router violations | run 26: none after eight passes; run 28: 18 after 15 passes, in the south-east corner; WNS -33.9 ps at SS on the extracted wires, -4.5 ps after 34 Vt swaps (`make are_tile-eco`), hold +0.3 ps at FF: not met | runs/tile_second_route.rst |
+| tile route | no router violations | run 36: 5 after 16 passes, in the south-east corner (run 28: 18 after 15); WNS -4.4 ps at SS on the extracted wires after 34 Vt swaps and 2 slew swaps (`make are_tile-eco`), hold +0.2 ps at FF: not met | runs/tile_second_route.rst |
 | routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 35 (run 28's route with the ECO stage's Vt and slew swaps), whole sign-off: 23 checks pass, routing, lvs and slack open (setup -4.4 ps at SS on 3 push endpoints, hold +0.3 ps, 12 route markers and 3 shorts in the south-east corner), all three in signoff/pending; top: routed with 33,578 router violations, final and GDS (run 34), no sign-off run yet | `signoff run signoff/are_tile.toml --record` on run 35, runs/signoff.csv |
 
 ## State
