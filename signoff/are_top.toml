@@ -35,6 +35,42 @@ lef = "$tile_views/are_tile.lef"
 gds = "build/are_tile/6_final.gds"
 lib = { slow = "$tile_views/are_tile_ss.lib", typical = "$tile_views/are_tile_tt.lib", fast = "$tile_views/are_tile_ff.lib" }
 
+# The ring access crosses into the core domain by a request and acknowledge
+# handshake, each synchronised by two stages, with the access held stable
+# while the request is up and the read data held until the acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.core_ack_reg", "u_ring_cdc.ring_request_reg"]
+reason = "request and acknowledge of the ring access handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1_reg"]
+reason = "ring reset, synchronised beside the ring station"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_reg"]
+reason = "core reset, synchronised in the spine"
+
+[[crossing]]
+scheme = "reset"
+from = ["reset_spine_reg"]
+reason = "core-in-reset flag, synchronised into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.core_read_data[*]_reg"]
+to = ["held_data[*]_reg"]
+reason = "read data, held in the core domain from the access until the request drops; the ring side takes it on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_data[*]_reg", "held_addr[*]_reg", "held_write_reg"]
+reason = "held access, stable while the request is up; the core side uses it only on the synchronised request"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
