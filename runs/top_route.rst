@@ -668,3 +668,39 @@ The setup and hold TNS on the final stage's wires are well above run 34's
 while the worst paths moved by under 40 ps. Run 37 reads run 36's tile
 views where run 34 read run 35's; which endpoints make up the difference
 has not been read.
+
+Run 37, the first whole sign-off of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/are_top.toml -j 6 --record`` was started on run
+37's final database and GDS, with run 36's tile views and GDS. Its
+sessions are large: the sign-off's own process held 22 to 28 GB, the grid
+check 10 GB, the route check 11 GB and each timing session 13 to 16 GB,
+so that a timing session was paused for eight minutes by the memory
+guard. When this was written, 75 minutes in, these checks had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, design, structure, equiv, bench, coverage, rtl, gatesim,
+       mutants, grid, placement
+     - pass
+   * - crossings
+     - fail: 2,058 crossings of the ring access with no crossing entry
+   * - lvs
+     - fail: 1,492 shorts, VDD to VSS among them
+   * - macros
+     - fail: the tile's abstract in the database differs from the routed
+       tile's on the Vt layers, M1 and 5 more layers
+
+The configuration had no crossing list. It now names the handshake's two
+synchronisers, the three resets and the held data on both sides as
+qualified, and a run of that check alone on the same database
+(``--only crossings``, its own output folder) passes 8 of 8. The shorts
+lie at the detailed route's violations. The route stage swaps the tiles to
+the tree stage's abstract after the detailed route, and the final stage
+keeps it; it is to take the routed tile's abstract instead. lvs and macros
+have pending rows. The drc, routing, timing, power and ir checks had not
+ended; the run stops with this session and has not written its record.

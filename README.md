@@ -38,7 +38,7 @@ doc/images/are_tile_route.png.
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 26); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
 | tile route | no router violations | run 36: 5 after 16 passes, in the south-east corner (run 28: 18 after 15); WNS -4.4 ps at SS on the extracted wires after 34 Vt swaps and 2 slew swaps (`make are_tile-eco`), hold +0.2 ps at FF: not met | runs/tile_second_route.rst |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 35 (run 28's route with the ECO stage's Vt and slew swaps), whole sign-off: 23 checks pass, routing, lvs and slack open (setup -4.4 ps at SS on 3 push endpoints, hold +0.3 ps, 12 route markers and 3 shorts in the south-east corner), all three in signoff/pending; top: routed with 33,578 router violations, final and GDS (run 34), no sign-off run yet | `signoff run signoff/are_tile.toml --record` on run 35, runs/signoff.csv |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 36, whole sign-off: 22 checks pass; setup -2.7 ps at SS on one push endpoint, 3 route markers and 1 V4 spacing marker in the south-east corner, no short (all three in signoff/pending); top, run 37: a whole sign-off run was started and had not ended at this commit; of its checks, size, design, structure, equiv, bench, coverage, rtl, gatesim, mutants, grid and placement pass, lvs (1,492 shorts) and macros (the tile abstract in the database) fail and are in signoff/pending, and crossings failed for want of the crossing list, which now passes alone | `signoff run signoff/are_tile.toml --record` on run 36, runs/signoff.csv, runs/top_route.rst |
 
 ## State
 
@@ -58,27 +58,24 @@ pass). Each of these checks fails on a bad input (`make checks-negative`,
 runs/own_checks.rst). The early sign-off runs of the placed tile and of the
 top's synthesised netlist pass.
 
-Open: routing and sign-off. The tile (run 28) is routed with the kit's cut
-resistances in its extraction and estimates, as the sign-off extracts, and
-a Vt-swap stage after the route (`make are_tile-eco`) took its extracted
-setup from -33.9 ps to -4.5 ps at SS and, since run 35, clears the slew
-pins too. Its detailed route ended with 18 router violations after 15
-passes in the south-east corner, and its remaining setup miss is the push
-of queue 7, which crosses the tile from the west edge to the queue's clock
-gates on the south edge (runs/tile_second_route.rst). Run 33 moves the
-pushes to the west edge's south end and met setup at global route; its
-detailed route has not yet run to its end, and that pin order is not on
-main. The top (run 34) now has a routed database, final stage and GDS
-from make, but one detailed pass left 33,578 router violations, and on
-its extracted wires it misses setup by 445.3 ps and hold by 303.9 ps at
-SS (runs/top_route.rst). Its tree weighs every root and clone of the tree
-builder, and the tile pins spread over 113 ps at SS (206 ps in run 30);
-the port registers meet review finding R15 at FF and not at SS, and the
-register tree's leaves and the tree stage's delay buffers are the next
-causes to read (runs/top_clock_tree.rst). The top has not run sign-off:
-a run of its timing checks alone (`--only timing`) was started on run 34
-and had not ended when this was written.
-signoff/pending lists the tile's open checks.
+Open: routing and sign-off. Both levels were built again from their RTL on
+a new machine (runs 36 and 37). The tile's route ended with 5 router
+violations after 16 passes, and its whole sign-off leaves setup -2.7 ps on
+the push of queue 7 and 4 markers in the south-east corner
+(runs/tile_second_route.rst). The pushes cross the tile from the west edge
+to the queue's clock gates on the south edge; run 33 moved them to the west
+edge's south end and met setup at global route, but that pin order is not
+on main. The top (run 37) has a routed database, final stage and GDS from
+make, but its one detailed pass left 32,691 router violations, and on its
+extracted wires it misses setup by 435.4 ps and hold by 264.7 ps at SS
+(runs/top_route.rst). Its tree meets review finding R15 at FF and not at
+SS. The register tree's late leaves lie at the die's edges on branches
+buffered for length; a step that moves them onto nearby tree buffers was
+worse after repair and is not in the flow (runs/top_clock_tree.rst). The
+top's first whole sign-off run (run 37) had not ended at this commit: lvs
+and macros fail, and the final stage still has to take the routed tile's
+abstract.
+signoff/pending lists the open checks of both levels.
 `make handoff` collects the hand-off views of both levels; it has run for
 the tile only (run 26).
 Flat timing across the hierarchy (`make flat-timing`) ran in func mode on
