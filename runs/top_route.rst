@@ -677,7 +677,7 @@ Run 37, the first whole sign-off of the top
 sessions are large: the sign-off's own process held 22 to 28 GB, the grid
 check 10 GB, the route check 11 GB and each timing session 13 to 16 GB,
 so that a timing session was paused for eight minutes by the memory
-guard. When this was written, 75 minutes in, these checks had ended:
+guard. When this was written, 90 minutes in, these checks had ended (the DRC deck was running window by window, and the power check had started):
 
 .. list-table::
    :header-rows: 1
