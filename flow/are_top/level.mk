@@ -25,7 +25,19 @@ build/are_top/5_cts.hash: flow/are_top/views.tcl flow/are_top/scenes.tcl flow/ar
     $(TILE_CTS_LIB_SS) $(TILE_CTS_LIB_FF)
 build/are_top/5_route.hash: flow/are_top/views.tcl flow/are_top/scenes.tcl $(TILE_CTS_LIB_SS) $(TILE_CTS_LIB_FF) \
     $(TILE_CTS_LEF) flow/lef_obs.tcl
-build/are_top/6_final.hash: flow/are_top/views.tcl flow/are_top/scenes.tcl $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_ROUTED_LEF)
+# the routed tile's abstract in place of the tree stage's, between the route
+# and the final stage, which starts from its database (flow/are_top/final.tcl)
+build/are_top/5_route_tile.hash: build/are_top/5_route.odb flow/are_top/tile_abstract.tcl flow/lef_obs.tcl \
+    $(TILE_ROUTED_LEF) flow/openroad.tcl flow/platform.tcl flow/are_top/config.tcl FORCE
+	$(stamp)
+build/are_top/5_route_tile.odb: build/are_top/5_route_tile.hash
+	@echo "are_top: tile abstract"
+	@start=$$(date +%s) && \
+	  LEVEL=are_top THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/are_top/tile_abstract.tcl 2>&1 \
+	    | tee build/are_top/logs/tile_abstract.log && \
+	  echo "tile_abstract $$(( $$(date +%s) - start )) s" >> build/are_top/logs/runtime.txt
+build/are_top/6_final.hash: build/are_top/5_route_tile.odb flow/final.tcl flow/are_top/views.tcl flow/are_top/scenes.tcl \
+    $(TILE_LIB_SS) $(TILE_LIB_FF)
 build/are_top/6_final_gds.hash: flow/are_top/macros.json build/are_tile/6_final.gds
 
 # The bumps that the power grid stage places are the sign-off's feed points;
