@@ -463,6 +463,10 @@ The whole sign-off (``signoff run signoff/are_tile.toml -j 2 --record``,
 lvs failed only because its pending row no longer had anything under it,
 and drc because its marker had no pending row. The lvs row was removed and
 a drc row added, and the routing and slack rows now give run 36's figures.
-The sign-off has not run again with the corrected rows. The three route
+Run again with the corrected rows on the same database
+(``signoff run signoff/are_tile.toml -j 2 --record``, 68 min), the
+sign-off ended ``SIGNOFF OPEN are_tile (not signed off): 23 passed; open:
+routing, drc, slack``, with the figures above. runs/signoff.csv did not
+change. The three route
 markers are the last of the router's five violations, in the south-east
 corner at queue 7's entries, as in run 28.

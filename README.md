@@ -97,7 +97,7 @@ what the flow builds.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests, bench on both levels with mutants, the tile's flow through placement, early sign-off of both levels, floorplan check of the placed tile |
+| `make ci` | the test command: model unit tests, bench on both levels with coverage and mutants, the tile's flow through placement, early sign-off of both levels, floorplan check of the placed tile |
 | `make are_tile` | tile from synthesis through routing, its GDS, pictures and views |
 | `make are_top` | top from synthesis through GDS, with the tile's views (its detailed route runs one pass, runs/top_route.rst) |
 | `make LEVEL-cts`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | a level up to one stage |
