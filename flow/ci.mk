@@ -1,11 +1,10 @@
 # The checks that run on every landing: the model's unit tests, the bench
 # on the RTL of both levels with its coverage and the mutants, the tile's
 # flow through placement, the early sign-off run of each level, the
-# floorplan targets
-# held on the placed tile, and the project's own checks: the four-state
-# reset simulation, the Vt census of both synthesised netlists, the scan
-# flush through the placed tile's chains and the proofs for the surviving
-# mutants.
+# floorplan targets held on the placed tile, and the project's own checks:
+# the four-state reset simulation, the Vt census of both synthesised
+# netlists, the scan flush through the placed tile's chains and the proofs
+# for the surviving mutants.
 CI_OUT := build/ci
 
 ci: ci-model ci-function ci-early ci-floorplan ci-checks ci-proofs

@@ -704,3 +704,80 @@ the tree stage's abstract after the detailed route, and the final stage
 keeps it; it is to take the routed tile's abstract instead. lvs and macros
 have pending rows. The drc, routing, timing, power and ir checks had not
 ended; the run stops with this session and has not written its record.
+
+Run 40, the routed tile's abstract, hand-off views and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro check of run 37 had compared the routed tile's abstract with the
+placed tile's, not with the tree stage's. The top's database held three
+libraries with a cell named ``are_tile``: the placed tile's abstract from
+the floorplan, the tree stage's from the route stage, and the route
+stage's copy, and the shapes that the check compared were those of the
+first of them. A run
+of the macro check alone (``--only macros``, its own output folder, 23 min)
+on a final database whose tiles stood on the routed abstract, with the
+earlier libraries still in it, failed in the same way:
+
+.. code-block:: text
+
+   fail lef/are_tile: 10 differences from the LEF that the layout was made
+   with: the obstructions on LVTN, the obstructions on LVTP, ...
+
+The obstructions it read end at x 122.202 um, as in the placed tile's
+abstract, where the routed abstract's end at 122.742 um. A step between
+the route and the final stage (flow/are_top/tile_abstract.tcl,
+``build/are_top/5_route_tile.odb``) now puts the 16 tiles on the routed
+tile's abstract and removes the three earlier libraries, and the final
+stage starts from its database. Run 40 is run 37's route taken through
+that step, the final stage and the GDS. The final stage's figures are run
+37's, and the DEF did not change, so the GDS was not streamed again.
+
+``make handoff`` then wrote the hand-off views of both levels in 12 min:
+the top's LEF and its Liberty at SS, TT and FF, one corner a session, and
+copies of each level's GDS, netlist, SPEF and mode constraints in
+build/handoff/.
+
+``make flat-timing`` read the final netlists of run 40 and of the tile
+(run 36), with each tile instance on the tile's own parasitics. Each
+session took 7 to 11 min and 8.5 to 12.5 GB. Every loaded net was
+annotated (59 unloaded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (TNS)
+     - hold WNS (TNS)
+     - the top's own final report
+     - registers inside the tiles
+   * - func, SS
+     - -453.7 ps (-282,530 ps)
+     - -298.8 ps (-593,255 ps)
+     - setup -435.4 ps, hold -264.7 ps
+     - setup -387.1 ps, hold -22.6 ps
+   * - func, FF
+     - +90.7 ps
+     - -165.1 ps (-257,434 ps)
+     - setup +90.7 ps, hold -165.1 ps
+     - setup +162.6 ps, hold -83.3 ps
+   * - shift, SS
+     - +189.4 ps
+     - -264.7 ps (-230,109 ps)
+     -
+     - hold +5.3 ps
+   * - shift, FF
+     - +609.8 ps
+     - -165.1 ps (-172,649 ps)
+     -
+     - hold -26.6 ps
+
+Read flat in func mode, setup at SS is 18.3 ps worse than the top's own
+report on the tiles' timing views, and hold 34.1 ps worse. At FF both
+equal the top's own worst paths, which lie in the port controllers. The
+tiles' registers miss hold by up to 83.3 ps at FF on paths that enter from
+the top (run 34: 106.5 ps), which the tile's own sign-off (+0.3 ps) does
+not see. In shift mode 176,212 endpoints stay unconstrained, 169,792 of
+them inside the tiles: the test enable holds every clock gate open, and
+OpenSTA then passes no clock edge through the gate, so the gated registers
+are not timed flat in that mode. Their shift timing is read only by
+sign-off's timing check.
