@@ -409,6 +409,16 @@ the stage that measures them.
      - not run
      - not recorded
      - :doc:`top_clock_tree`
+   * - 40
+     - are_top
+     - run 37's route through the new tile-abstract step (the routed tile's abstract, earlier tile libraries removed), final, hand-off views, flat timing; whole sign-off
+     - -435.4 final and sign-off (func, SS); flat -453.7
+     - -158,411 final; -156,500 (sign-off)
+     - -264.7 SS, -165.1 FF (final and sign-off); flat -298.8 SS
+     - 14,015 (run 37's route)
+     - 32,691 router violations (run 37's route); 4,339 judged DRC markers on 990 of 4,950 windows, 1,492 shorts (sign-off)
+     - 181,537
+     - :doc:`top_route`, runs/signoff.csv
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

@@ -781,3 +781,60 @@ them inside the tiles: the test enable holds every clock gate open, and
 OpenSTA then passes no clock edge through the gate, so the gated registers
 are not timed flat in that mode. Their shift timing is read only by
 sign-off's timing check.
+
+Run 40, the top's whole sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/are_top.toml -j 3 --record`` ran on run 40's final
+database and GDS, with run 36's tile views and GDS. A CI probe (26 min) and a
+scratch reroute of the tile, stopped twice to leave the sign-off its memory, ran beside
+it for a while. The sign-off's own process held 26 GB
+throughout. The DRC deck ran on 990 of the die's 4,950 windows of 10 um,
+three at a time, and took 3 h 55 min. The timing audit of each mode at SS
+took about 80 minutes.
+The routing check and the shift mode's timing audit had not ended when
+this was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, equiv, bench, rtl, coverage, gatesim,
+       placement, mutants, grid, crossings, power, parasitics, corners,
+       macros
+     - pass
+   * - lvs
+     - 1,492 shorts, VDD to VSS among them, as in run 37
+   * - slack
+     - setup -435.4 ps at SS (1,851 of 44,730 endpoints, 156.5 ns in all)
+       and -65.5 ps at TT (9); hold -264.7 ps at SS (5,707), -203.5 ps at
+       TT and -165.1 ps at FF (6,501) in both modes; output setup
+       -80.4 ps at SS on ``scan_out[19]``
+   * - electrical
+     - slew over the 320 ps limit on 2,164 pins at SS, 893 at TT and 782
+       at FF, worst 1.043 ns at SS
+   * - ir
+     - 2.62% on VDD, 3.65% on VSS (limit 2.25%)
+   * - drc
+     - 4,339 markers in 24 judged rules (512,574 more in rules that stock
+       blocks break too)
+   * - routing, clocks, sdc, constrained, exceptions
+     - not ended when this was written
+
+The timing figures equal the final stage's. The worst setup path starts
+at ``u_port_ctrl_7.capture_valid_reg``, whose clock arrives at 1,555 ps
+after 27 chained BUFx2 root delay cells, and crosses the die to tile 0's
+``in_push[7]`` through seven repeaters in 635 ps, while the tile's clock
+pin is reached at 747 ps. The worst hold paths lie inside each port
+controller, from its tail pointer to its queue entries. The slew misses
+sit on the result mid-way registers of column 10 and the feed registers
+of tiles 10 and 13, on wires that the one detailed pass left long and
+that no repair has seen since the tree stage.
+
+Nearly all the drop lies at the die's edges. On VDD, 2,707 nodes exceed
+the limit on the west edge between y 300 and 500 um. On VSS, 45,035 nodes
+exceed it along the south edge, where the first row of VSS bumps stands at
+y 42 um, against y 17 um for VDD. The judged DRC markers are spacing,
+width and bend rules on M2 to M7, and most of them lie along the south
+edge between x 250 and 500 um, where the router's violations are densest.

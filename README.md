@@ -34,11 +34,12 @@ doc/images/are_tile_route.png.
 | top after the clock tree, SS and FF | setup and hold met | run 34, repeated by run 37: setup -112.7 ps (TNS -9,558 ps) at SS, +201.3 ps at FF; hold -155.3 ps at SS and -150.5 ps at FF after 185 hold cells, the repair stopped (RSZ-0064); 98,294 cells, 72.0% RVT, 28.0% LVT: not met | runs/top_clock_tree.rst |
 | top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage; run 29, with M2 and M3 held back more: 17,010 after ten rounds; run 37: 14,015 after ten rounds (M3 4,797, M5 4,539, M7 4,174; run 34: 14,021); setup -454.4 ps and hold -329.7 ps at SS on its wires, without repair: not met | runs/top_route.rst |
 | top detailed route | no router violations | run 37: 32,691 violations after its one pass (1 h 14 min at 12 threads, 3,439 mm of wire; run 34: 33,578); run 31: 16,873 after two passes, database lost: not met | runs/top_route.rst |
+| flat timing across the hierarchy | setup and hold met, and the difference from the top's own slack written down | run 40 with run 36's tile, each tile on its own parasitics: func SS setup -453.7 ps and hold -298.8 ps (the top's own report -435.4 and -264.7), FF setup +90.7 ps and hold -165.1 ps (equal); registers inside the tiles: hold -22.6 ps at SS and -83.3 ps at FF on paths from the top, against +0.3 ps in the tile's own sign-off; shift mode leaves the gated registers untimed flat | `make flat-timing`, runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.6% of lines (464 of 466), 97.9% of branches (232 of 237), with the flush probes of the formats test | `signoff run signoff/are_top.toml --only bench,coverage,mutants`, runs/mutants.rst |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
-| static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 26); top not run | `signoff run signoff/are_tile.toml`, build/signoff/are_tile/ir |
+| static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 36); top, run 40: 2.62% on VDD at the west edge and 3.65% on VSS along the south edge, where the VSS bumps start 42 um in: not met | `signoff run signoff/are_top.toml --record`, runs/top_route.rst |
 | tile route | no router violations | run 36: 5 after 16 passes, in the south-east corner (run 28: 18 after 15); WNS -4.4 ps at SS on the extracted wires after 34 Vt swaps and 2 slew swaps (`make are_tile-eco`), hold +0.2 ps at FF: not met | runs/tile_second_route.rst |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 36, whole sign-off: 22 checks pass; setup -2.7 ps at SS on one push endpoint, 3 route markers and 1 V4 spacing marker in the south-east corner, no short (all three in signoff/pending); top, run 37: a whole sign-off run was started and had not ended at this commit; of its checks, size, design, structure, equiv, bench, coverage, rtl, gatesim, mutants, grid and placement pass, lvs (1,492 shorts) and macros (the tile abstract in the database) fail and are in signoff/pending, and crossings failed for want of the crossing list, which now passes alone | `signoff run signoff/are_tile.toml --record` on run 36, runs/signoff.csv, runs/top_route.rst |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 36, whole sign-off (run again this session with corrected rows): SIGNOFF OPEN, 23 checks pass; setup -2.7 ps at SS on one push endpoint, 3 route markers and 1 V4 spacing marker in the south-east corner, no short (all three in signoff/pending); top, run 40, whole sign-off: pass: lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, placement, mutants, grid, crossings, power, parasitics, corners, macros; lvs 1,492 shorts; slack -435.4 ps setup and -264.7 ps hold at SS, hold -165.1 ps at FF; electrical 2,164 pins over the slew limit at SS; ir 2.62% on VDD and 3.65% on VSS; drc 4,339 markers in 24 judged rules on 990 of 4,950 windows; all in signoff/pending. The routing check and the shift mode's timing audit had not ended at this commit. | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/tile_second_route.rst, runs/top_route.rst |
 
 ## State
 
@@ -60,28 +61,28 @@ top's synthesised netlist pass.
 
 Open: routing and sign-off. Both levels were built again from their RTL on
 a new machine (runs 36 and 37). The tile's route ended with 5 router
-violations after 16 passes, and its whole sign-off leaves setup -2.7 ps on
-the push of queue 7 and 4 markers in the south-east corner
-(runs/tile_second_route.rst). The pushes cross the tile from the west edge
-to the queue's clock gates on the south edge; run 33 moved them to the west
-edge's south end and met setup at global route, but that pin order is not
-on main. The top (run 37) has a routed database, final stage and GDS from
-make, but its one detailed pass left 32,691 router violations, and on its
-extracted wires it misses setup by 435.4 ps and hold by 264.7 ps at SS
-(runs/top_route.rst). Its tree meets review finding R15 at FF and not at
-SS. The register tree's late leaves lie at the die's edges on branches
-buffered for length; a step that moves them onto nearby tree buffers was
-worse after repair and is not in the flow (runs/top_clock_tree.rst). The
-top's first whole sign-off run (run 37) had not ended at this commit: lvs
-and macros fail, and the final stage still has to take the routed tile's
-abstract.
+violations after 16 passes, and its whole sign-off ends SIGNOFF OPEN with
+setup -2.7 ps on the push of queue 7 and 4 markers in the south-east
+corner (runs/tile_second_route.rst). The pushes cross the tile from the
+west edge to the queue's clock gates on the south edge; run 33 moved them
+to the west edge's south end and met setup at global route, but that pin
+order is not on main. The top (run 40, run 37's route with the routed
+tile's abstract) has a routed database, final stage, GDS and hand-off
+views from make, but its one detailed pass left 32,691 router violations,
+and on its extracted wires it misses setup by 435.4 ps and hold by
+264.7 ps at SS (runs/top_route.rst). Its tree meets review finding R15 at
+FF and not at SS. The register tree's late leaves lie at the die's edges
+on branches buffered for length; a step that moves them onto nearby tree
+buffers was worse after repair and is not in the flow
+(runs/top_clock_tree.rst). The top's whole sign-off (run 40) fails lvs, slack, electrical, ir and drc, each with a row in signoff/pending; the routing check had not ended at this commit.
 signoff/pending lists the open checks of both levels.
-`make handoff` collects the hand-off views of both levels; it has run for
-the tile only (run 26).
-Flat timing across the hierarchy (`make flat-timing`) ran in func mode on
-run 34 and run 35's tile: -463.6 ps setup and -329.4 ps hold at SS,
-+99.5 ps and -158.0 ps at FF, within 26 ps of the top's own final report
-(runs/top_route.rst); shift at SS: +199.5 ps setup, -303.9 ps hold; shift at FF had not ended.
+`make handoff` collects the hand-off views of both levels (run 36's tile
+and run 40's top).
+Flat timing across the hierarchy (`make flat-timing`) ran in both modes on
+run 40 and run 36's tile. In func mode it reads setup 18.3 ps and hold
+34.1 ps worse than the top's own report at SS and equal at FF, and the
+tiles' registers miss hold by up to 83.3 ps at FF on paths from the top
+(runs/top_route.rst).
 The recovery ECO and the leakage report are
 not run. The design is not signed off, and RTL freeze is not declared.
 doc/design_review.rst lists each review finding with the run that covers
