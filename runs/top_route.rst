@@ -792,8 +792,8 @@ it for a while. The sign-off's own process held 26 GB
 throughout. The DRC deck ran on 990 of the die's 4,950 windows of 10 um,
 three at a time, and took 3 h 55 min. The timing audit of each mode at SS
 took about 80 minutes.
-The routing check and the shift mode's timing audit had not ended when
-this was written.
+The routing check, which runs die tile by die tile, had not ended when
+this was written, 5 h 20 min in.
 
 .. list-table::
    :header-rows: 1
@@ -819,7 +819,13 @@ this was written.
    * - drc
      - 4,339 markers in 24 judged rules (512,574 more in rules that stock
        blocks break too)
-   * - routing, clocks, sdc, constrained, exceptions
+   * - sdc, constrained, exceptions
+     - pass
+   * - clocks
+     - port registers up to 234.1 ps off the mean arrival at SS (5,446 of
+       9,654 over 50 ps), 135.4 ps at FF; clock slew up to 169.7 ps at TT
+       on 133 register clock pins
+   * - routing
      - not ended when this was written
 
 The timing figures equal the final stage's. The worst setup path starts
