@@ -792,8 +792,10 @@ it for a while. The sign-off's own process held 26 GB
 throughout. The DRC deck ran on 990 of the die's 4,950 windows of 10 um,
 three at a time, and took 3 h 55 min. The timing audit of each mode at SS
 took about 80 minutes.
-The routing check, which runs die tile by die tile, had not ended when
-this was written, 5 h 20 min in.
+The run took 5 h 30 min and ended ``SIGNOFF FAIL are_top (not signed
+off): 21 passed; failed: routing, ir, drc, slack, clocks, electrical;
+open: lvs, levels``, since only lvs had a pending row when it started.
+Every failed check now has one.
 
 .. list-table::
    :header-rows: 1
@@ -826,7 +828,10 @@ this was written, 5 h 20 min in.
        9,654 over 50 ps), 135.4 ps at FF; clock slew up to 169.7 ps at TT
        on 133 register clock pins
    * - routing
-     - not ended when this was written
+     - 26,003 markers in 40 of 44 rules (cut shorts on V2 to V6, cut and
+       corner spacing)
+   * - levels
+     - open: the tile's own sign-off is OPEN
 
 The timing figures equal the final stage's. The worst setup path starts
 at ``u_port_ctrl_7.capture_valid_reg``, whose clock arrives at 1,555 ps

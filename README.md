@@ -39,7 +39,7 @@ doc/images/are_tile_route.png.
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: check ir passes (run 36); top, run 40: 2.62% on VDD at the west edge and 3.65% on VSS along the south edge, where the VSS bumps start 42 um in: not met | `signoff run signoff/are_top.toml --record`, runs/top_route.rst |
 | tile route | no router violations | run 36: 5 after 16 passes, in the south-east corner (run 28: 18 after 15); WNS -4.4 ps at SS on the extracted wires after 34 Vt swaps and 2 slew swaps (`make are_tile-eco`), hold +0.2 ps at FF: not met | runs/tile_second_route.rst |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 36, whole sign-off (run again this session with corrected rows): SIGNOFF OPEN, 23 checks pass; setup -2.7 ps at SS on one push endpoint, 3 route markers and 1 V4 spacing marker in the south-east corner, no short (all three in signoff/pending); top, run 40, whole sign-off: pass: lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, placement, mutants, grid, crossings, power, parasitics, corners, macros; lvs 1,492 shorts; slack -435.4 ps setup and -264.7 ps hold at SS, hold -165.1 ps at FF; electrical 2,164 pins over the slew limit at SS; ir 2.62% on VDD and 3.65% on VSS; clocks 234.1 ps of port-register skew at SS; drc 4,339 markers in 24 judged rules on 990 of 4,950 windows; all in signoff/pending. sdc, constrained and exceptions pass. The routing check had not ended at this commit. | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/tile_second_route.rst, runs/top_route.rst |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 36, whole sign-off (run again this session with corrected rows): SIGNOFF OPEN, 23 checks pass; setup -2.7 ps at SS on one push endpoint, 3 route markers and 1 V4 spacing marker in the south-east corner, no short (all three in signoff/pending); top, run 40, whole sign-off: pass: lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, placement, mutants, grid, crossings, power, parasitics, corners, macros; lvs 1,492 shorts; slack -435.4 ps setup and -264.7 ps hold at SS, hold -165.1 ps at FF; electrical 2,164 pins over the slew limit at SS; ir 2.62% on VDD and 3.65% on VSS; clocks 234.1 ps of port-register skew at SS; drc 4,339 markers in 24 judged rules on 990 of 4,950 windows; all in signoff/pending. routing 26,003 markers in 40 of 44 rules. The run ended SIGNOFF FAIL, since its pending rows were added after it started (5 h 30 min at -j 3). | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/tile_second_route.rst, runs/top_route.rst |
 
 ## State
 
@@ -74,7 +74,7 @@ and on its extracted wires it misses setup by 435.4 ps and hold by
 FF and not at SS. The register tree's late leaves lie at the die's edges
 on branches buffered for length; a step that moves them onto nearby tree
 buffers was worse after repair and is not in the flow
-(runs/top_clock_tree.rst). The top's whole sign-off (run 40) fails lvs, slack, electrical, ir, clocks and drc, each with a row in signoff/pending; the routing check had not ended at this commit.
+(runs/top_clock_tree.rst). The top's whole sign-off (run 40) fails lvs, slack, electrical, ir, clocks, drc and routing, each now with a row in signoff/pending.
 signoff/pending lists the open checks of both levels.
 `make handoff` collects the hand-off views of both levels (run 36's tile
 and run 40's top).
@@ -84,7 +84,9 @@ run 40 and run 36's tile. In func mode it reads setup 18.3 ps and hold
 tiles' registers miss hold by up to 83.3 ps at FF on paths from the top
 (runs/top_route.rst).
 The recovery ECO and the leakage report are
-not run. The design is not signed off, and RTL freeze is not declared.
+not run. The design is not signed off.
+
+RTL freeze is declared at this commit for the RTL of commit f8f37d5, the last RTL change, from which both routed levels were built and on which each has now run its whole sign-off once (tile run 36: die 122.742 x 82.35 um, 10,107.8 um2, cell area 6,490.6 um2; top run 40: die area 485,070 um2 in a 985.0 x 492.5 um box, own cell area 14,632 um2). Coverage runs in CI, and from here on an RTL change needs a reason from a report, a review finding or a failing test. The figures of runs 36 and 40 come from the flow at commit 4f02829.
 doc/design_review.rst lists each review finding with the run that covers
 it.
 
