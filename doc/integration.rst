@@ -75,11 +75,10 @@ Contribution credits
 A port buffer starts from zero credits after a core reset and must not
 present a chunk before it has registered a credit. Eight cycles after the
 engine's core reset ends, each ``ctbP_credit`` gives five start-up credits
-as single-cycle pulses in five consecutive cycles. The engine leaves reset
-at least two cycles after ``rst_n`` rises at the pin, so the first pulse
-leaves no sooner than ten cycles after the rise. A port buffer must be out
-of reset by then, with its credit count at zero, or it misses pulses and
-runs slower for good.
+as single-cycle pulses in five consecutive cycles. The first pulse is on
+``ctbP_credit`` 12 cycles after ``rst_n`` rises at the pin. A port buffer
+must be out of reset by then, with its credit count at zero, or it misses
+pulses and runs slower for good.
 
 After start-up, each issued chunk returns one credit on every port in the
 next cycle. A buffer that launches a chunk one or two cycles after it
@@ -90,9 +89,9 @@ Result consumer
 
 The consumer must hold at least 16 results and return one ``res_credit``
 pulse for each entry that it frees. Results leave in issue order. The
-engine's count resets to 16 and a credit returned while it is at 16 is
-ignored. A consumer that frees each entry at once sees no back-pressure,
-because the result loop is 14 cycles.
+engine's count resets to 16, and a credit is ignored if the count is 16
+after the edge that samples it. A consumer that frees each entry at once
+sees no back-pressure, because the result loop is 14 cycles.
 
 On a core reset the consumer must empty its buffer, discard every credit
 that it has not yet returned, and be ready to take 16 results before the
@@ -109,7 +108,8 @@ other domain keeps working.
   result of a chunk accepted before the reset leaves after it. ``clk`` must run
   while ``rst_n`` is low, for at least eight cycles, because every flop has
   a synchronous reset. The port buffers and the result consumer take the
-  same reset. Ring accesses to the station are answered busy meanwhile.
+  same reset. Meanwhile a new ring access to the station is answered busy,
+  and one already acknowledged is answered done.
 * ``ring_rst_n`` leaves contributions, results and credits untouched. An
   access that the station had already passed to the core side may still be
   performed, but its answer is lost, so the master repeats every access that

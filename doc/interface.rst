@@ -43,10 +43,11 @@ Clocks and resets
 
 Each reset is synchronised inside its own clock domain by a two-stage
 synchroniser, so the engine enters and leaves the core reset two cycles after
-``rst_n`` changes, plus up to two cycles of distribution inside the top and
+``rst_n`` changes, plus two cycles of distribution inside the top and
 one more inside a tile. Every register that carries state is reset
 synchronously. The core clock must run while ``rst_n`` is low, for at least
-eight cycles.
+eight cycles. ``ring_clk`` must run while ``ring_rst_n`` is low, for at least
+three ring cycles.
 
 The two resets are independent. Either can be asserted alone at any time,
 including in mid-traffic, and the other domain keeps working. At power-up
@@ -66,7 +67,8 @@ While the engine is in core reset:
 * the result credit count returns to 16, every slot's residual is marked
   invalid, the reuse distance returns to 11, the counters and status bits
   clear and each LFSR returns to its reset seed.
-* a ring access to this station is answered busy. An access that the
+* a new ring access to this station is answered busy, and one already
+  acknowledged is answered done. An access that the
   station launched before the core reset reached it is held by the crossing
   and performed after the reset ends (see `Register ring`_).
 
@@ -84,8 +86,9 @@ credit (see `Contribution credits`_).
 Ring reset
 ~~~~~~~~~~
 
-While the ring domain is in reset, ``ring_in_*`` is ignored and
-``ring_out_valid`` is 0. The station's state returns to idle. An access
+The station enters and leaves the ring reset two ring cycles after
+``ring_rst_n`` changes. While the ring domain is in reset, ``ring_in_*`` is
+ignored and ``ring_out_valid`` is 0. The station's state returns to idle. An access
 that the crossing has already passed to the core side may still be
 performed there, but its answer is lost, so the master must repeat it after
 the ring reset. Contributions, results and credits are not affected.
@@ -132,10 +135,12 @@ Contribution credits
 
 Eight cycles after the engine's core reset ends, every port returns five
 start-up credits as single-cycle pulses on ``ctbP_credit`` in five
-consecutive cycles. After that, one credit is returned on every port in
+consecutive cycles. The first pulse is on ``ctbP_credit`` 12 cycles after
+``rst_n`` rises. After that, one credit is returned on every port in
 each cycle after a chunk issues, since an issue frees one entry of every
 queue. The engine issues no chunk until all five start-up credits have left,
-so a start-up pulse and a returned credit never fall in the same cycle.
+so a start-up pulse and a returned credit never fall in the same cycle. The
+first chunk can issue at the edge that ends the fifth pulse.
 
 Issue rule
 ~~~~~~~~~~
@@ -152,7 +157,8 @@ A chunk issues in a cycle when all of the following hold:
 At most one chunk issues per cycle. Heads are taken from each queue in
 arrival order. The issued chunk takes port 0's slot and format. If any head
 names another slot or format, the chunk still issues with port 0's and the
-mismatch status bit is set.
+mismatch status bit is set. Format codes are compared as received, so 3 and
+0 differ.
 
 Slot reuse distance
 ~~~~~~~~~~~~~~~~~~~
@@ -166,7 +172,7 @@ that issue reads the residual written by the first.
 
 A write to ``D`` takes effect for issue decisions from the second cycle
 after the core side performs it. The rule looks back over a history of the last 127
-issues, so a new value applies at once to every slot, including slots
+cycles, so a new value applies at once to every slot, including slots
 issued before the write.
 
 Result port
@@ -203,8 +209,8 @@ Result port
 Results leave in issue order. The result credit count resets to 16 and is
 decremented at each issue, so the pipeline never stalls once a chunk has
 issued. The consumer must hold at least 16 entries and return one credit
-for each freed entry. A credit returned while the count is already 16 is
-ignored. ``res_slot``, ``res_fmt`` and ``res_data`` are 0 in a cycle in which
+for each freed entry. A credit is ignored if the count is 16 after the edge
+that samples it. ``res_slot``, ``res_fmt`` and ``res_data`` are 0 in a cycle in which
 ``res_valid`` is 0.
 
 Latency and throughput
@@ -375,7 +381,7 @@ BF16 exponent falls below 1 after rounding is stored as +0. The residual is
 stored as +0 when:
 
 * the result is NaN or infinite,
-* the result overflowed (infinity, or 448 saturated),
+* the result overflowed in the encoding (infinity, or 448 saturated),
 * the residual itself would round above BF16's largest finite value.
 
 The stored residual is added to the slot's next chunk, so the rounding
@@ -516,7 +522,8 @@ All registers are in the core domain and are reset by the core reset.
      - ``OVF_COUNT``
      - read, write
      - 0
-     - result elements that overflowed; 32 bits, saturating
+     - result elements that overflowed in the encoding (an infinite
+       operand's infinity is not counted); 32 bits, saturating
    * - ``0x04``
      - ``STATUS``
      - read, write 1 to clear
@@ -531,7 +538,9 @@ All registers are in the core domain and are reset by the core reset.
 Every other address reads as 0 and ignores writes; such accesses are still
 answered done. Unused bits read as 0.
 
-The counters count result elements as they leave on ``res_*``. A write to a
+A counter includes a result's elements from the second edge after the
+result is first on ``res_*``, and a status bit is set at the edge after its
+chunk issues. A write to a
 counter loads the written value, and wins over an increment in the same
 cycle, whose count is lost. A status bit that is set and cleared in the same
 cycle stays set.
