@@ -3,9 +3,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift mode holds every scan flop on its scan input and every clock gate
-# open, as the tester drives them.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds test mode high for a whole test, so every clock gate is
+# open. Scan enable switches in this mode, between shift and capture, and is
+# timed here, at the shift period, from its input delay below to the scan
+# enable pin of every scan flop.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -22,6 +23,10 @@ set_load 4 [all_outputs]
 # every port keeps the 600 ps budget of the functional mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# scan enable, with the budget of the other ports
+set_input_delay {*}$outside -max 600 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # scan chains
 set_input_delay {*}$outside -max 600 [get_ports {scan_in[*]}]

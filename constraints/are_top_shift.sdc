@@ -6,9 +6,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# Shift mode holds every scan flop on its scan input and every clock gate
-# open, as the tester drives them.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds test mode high for a whole test, so every clock gate is
+# open. Scan enable switches in this mode, between shift and capture, and is
+# timed here, at the shift period, from its input delay below to the scan
+# enable pin of every scan flop of the top and to each tile's scan enable,
+# whose timing view carries the tile's own check.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -31,6 +33,15 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
+
+# scan enable, driven by the tester like the scan inputs, with 40% of the
+# shift period for the tester. It reaches chain 72's flops on ring_clk too,
+# so it has a delay on each clock, and each domain's flops check it against
+# their own clock (the false paths at the end).
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
 # scan chains: 0 to 71 on clk, 72 on ring_clk, with 40% of the shift period
 # for the tester on each side
@@ -87,3 +98,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# Scan enable's delay on one clock does not time the other domain's flops:
+# each domain checks it against its own clock above, so the two crossing
+# pairs through the port are no paths of the tester's.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -39,7 +39,9 @@ Port timing
 
 Budgets are the delay outside the block, counted from the mean clock arrival
 at the top's registers, in the ``func`` mode. Inputs are timed with a
-``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load.
+``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load. The hand-off
+SDCs give them as numbers that count from the clock's edge at its port
+(see `Hand-off views`_).
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +69,11 @@ at the top's registers, in the ``func`` mode. Inputs are timed with a
      - 4 ns
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and are synchronised inside.
-The scan ports are used in the ``shift`` mode only.
+The scan ports are used in the ``shift`` mode only. There ``test_mode`` is
+held at 1 for the whole test, and ``scan_en`` switches between shift and
+capture; it is timed in that mode at the 10 ns shift period with 4 ns for
+the tester, like the scan inputs, at the flops of both clocks and, through
+each tile's timing view, at the flops inside the tiles.
 
 Contribution credits
 --------------------
@@ -191,7 +197,14 @@ until that ECO has run, it collects them from the routed databases.
    * - SPEF
      - parasitics, one file from the kit's one set of extraction rules
    * - SDC
-     - constraints, one file for each mode (``func``, ``shift``)
+     - constraints, one file for each mode (``func``, ``shift``) and corner,
+       written by the timer from the final database and read without any
+       helper script. Each port delay counts from the clock's edge at its
+       port: it is the budget plus the routed block's clock arrival at a
+       reference register near the mean, its late arrival for ``-max`` and
+       its early arrival for ``-min``, at that file's corner; an output
+       delay takes the arrival off instead. The header of each file names
+       the register and the arrivals.
 
 The residual macro has a Liberty model at the typical corner only. Timing
 through the macros at the slow and fast corners, and any figure that rests on

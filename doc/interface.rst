@@ -36,7 +36,8 @@ Clocks and resets
      - scan shift enable, 0 in functional mode
    * - ``test_mode``
      - in
-     - test mode, forces every clock gate open, 0 in functional mode
+     - test mode, forces every clock gate open, 0 in functional mode and
+       held at 1 for a whole test
    * - ``scan_in[72:0]``, ``scan_out[72:0]``
      - in, out
      - scan chains, shift mode only

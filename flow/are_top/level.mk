@@ -20,7 +20,8 @@ export TILE_ROUTED_LEF ?= build/are_tile/are_tile.lef
 # inputs that the top's own stage scripts read beside the generic ones
 build/are_top/1_synth.hash: flow/synth.tcl rtl/are_tile.v rtl/sim/fakeregfile_128x64.v
 build/are_top/2_floorplan.hash: flow/are_top/views.tcl $(TILE_LEF) $(TILE_PLACE_LIB_SS)
-build/are_top/4_place.hash: flow/are_top/views.tcl flow/are_top/bands.tcl flow/are_top/scan_stitch.tcl $(TILE_PLACE_LIB_SS)
+build/are_top/4_place.hash: flow/are_top/views.tcl flow/are_top/bands.tcl flow/are_top/scan_stitch.tcl flow/are_top/enable_tree.tcl \
+    $(TILE_PLACE_LIB_SS)
 build/are_top/5_cts.hash: flow/are_top/views.tcl flow/are_top/scenes.tcl flow/are_top/bands.tcl flow/are_top/clock_tree.tcl \
     $(TILE_CTS_LIB_SS) $(TILE_CTS_LIB_FF)
 build/are_top/5_route.hash: flow/are_top/views.tcl flow/are_top/scenes.tcl $(TILE_CTS_LIB_SS) $(TILE_CTS_LIB_FF) \

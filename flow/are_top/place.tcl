@@ -269,13 +269,15 @@ foreach entry $feed_registers {
 }
 puts "place: [llength $waypoints] waypoint buffers in the spine"
 
-# port buffers and electrical repair; the test ports are held at 0 in the
-# functional constraints, which would keep them out of both, so they are
-# released meanwhile
+# port buffers, the scan enable's fanout tree and electrical repair; the
+# test ports are held at 0 in the functional constraints, which would keep
+# them out of both, so they are released meanwhile
 estimate_parasitics -placement
 set test_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $test_ports
 buffer_ports
+source flow/are_top/enable_tree.tcl
+enable_tree scan_en BUFx24_ASAP7_75t_R 80 320
 repair_design
 set_case_analysis 0 $test_ports
 
