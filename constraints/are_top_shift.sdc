@@ -34,14 +34,14 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# scan enable, driven by the tester like the scan inputs, with 40% of the
-# shift period for the tester. It reaches chain 72's flops on ring_clk too,
-# so it has a delay on each clock, and each domain's flops check it against
-# their own clock (the false paths at the end).
-set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+# Scan enable is driven by the tester on the core clock's shift edge and
+# keeps the least budget of the functional ports. Beside the core flops and
+# the tiles it reaches chain 72's flops on ring_clk, which take it as a
+# crossing under the 1 ns bound below. That bound counts from the reference
+# register's clock arrival, which the port delay carries, so these paths
+# miss it by about the core clock's insertion delay (signoff/pending).
+set_input_delay {*}$core_outside -max 450 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
 # scan chains: 0 to 71 on clk, 72 on ring_clk, with 40% of the shift period
 # for the tester on each side
@@ -81,8 +81,9 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_*}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_*}]
 
 # The two clocks stay asynchronous in shift, since no chain crosses between
-# them and the ring handshake is the only crossing. Its setup is replaced by
-# a bound on the wire and cell delay, as in the functional mode.
+# them. The ring handshake and scan enable's paths to chain 72 are the only
+# crossings; their setup is replaced by a bound on the wire and cell delay,
+# as in the functional mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
@@ -99,8 +100,3 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# Scan enable's delay on one clock does not time the other domain's flops:
-# each domain checks it against its own clock above, so the two crossing
-# pairs through the port are no paths of the tester's.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]

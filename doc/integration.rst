@@ -71,9 +71,10 @@ SDCs give them as numbers that count from the clock's edge at its port
 ``rst_n`` and ``ring_rst_n`` are asynchronous and are synchronised inside.
 The scan ports are used in the ``shift`` mode only. There ``test_mode`` is
 held at 1 for the whole test, and ``scan_en`` switches between shift and
-capture; it is timed in that mode at the 10 ns shift period with 4 ns for
-the tester, like the scan inputs, at the flops of both clocks and, through
-each tile's timing view, at the flops inside the tiles.
+capture. It is timed in that mode on ``clk`` at the 10 ns shift period with
+a 450 ps budget, at the top's flops and, through each tile's timing view,
+at the flops inside the tiles; the ring chain's flops take it as a crossing,
+within 1 ns of the ``clk`` edge.
 
 Contribution credits
 --------------------

@@ -1,8 +1,9 @@
 # Setup and hold from scan_en to the scan enable pins of a level, in one
 # mode at one corner: LEVEL, MODE (func or shift), CORNER (SS, TT or FF),
 # DB (a database of the level; default its final one), SDC (default the
-# mode's committed SDC), SPEF (optional; with it the clock is propagated
-# through the tree). It prints the worst path of each check and the number
+# mode's committed SDC), SPEF (optional, else wires are estimated from the
+# placement), TREE (set for a database with its clock tree and no SPEF; with
+# it or a SPEF the clock is propagated through the tree). It prints the worst path of each check and the number
 # of scan enable pins that the timer reaches, so that a constant or an
 # unconstrained scan_en shows as "No paths found" and 0 pins. It is a
 # report for the run records, not a check.
@@ -19,10 +20,13 @@ if {[file exists flow/$::env(LEVEL)/eco_flavours.tcl]} {
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$::env(LEVEL)_$::env(MODE).sdc"}]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
-  read_sdc_with_tree $sdc_file
 } else {
   set_wire_parasitics
   estimate_parasitics -placement
+}
+if {[info exists ::env(SPEF)] || [info exists ::env(TREE)]} {
+  read_sdc_with_tree $sdc_file
+} else {
   read_sdc $sdc_file
 }
 # OpenSTA passes no clock edge through a clock gate whose test enable is

@@ -5,9 +5,11 @@
 # loads are grouped by place instead: each bin of bin_um square gets a buffer
 # at the centre of its loads, each region of region_um square a buffer at the
 # centre of its bins' buffers, and the port buffer drives the regions'. The
-# electrical repair then adds repeaters only along the long wires between
-# the levels and inside a crowded bin.
-proc enable_tree {port buffer_cell bin_um region_um} {
+# flops on the ring clock, which take scan enable as a crossing within 1 ns
+# of the core clock's edge, get a branch of their own on the port buffer's
+# net: a buffer for each bin of ring_bin_um square, under one root buffer. The electrical repair then adds repeaters
+# only along the long wires between the levels and inside a crowded bin.
+proc enable_tree {port buffer_cell bin_um region_um ring_bin_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -27,8 +29,10 @@ proc enable_tree {port buffer_cell bin_um region_um} {
     error "enable_tree: the buffer of $port drives no net"
   }
 
-  # level 1: a buffer for the loads of each bin
+  # level 1: a buffer for the loads of each bin, and one for the ring
+  # clock's flops
   set bins {}
+  set ring {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -37,8 +41,15 @@ proc enable_tree {port buffer_cell bin_um region_um} {
     if {!$found} {
       lassign [[$iterm getInst] getLocation] x y
     }
+    set inst [[$iterm getInst] getName]
+    set load [list "$inst/[[$iterm getMTerm] getName]" $x $y]
+    set clock_pin [get_pins -quiet "$inst/CLK"]
+    if {[llength $clock_pin] && "ring_clk" in [get_full_name [get_property $clock_pin clocks]]} {
+      dict lappend ring [list [expr {int($x / ($ring_bin_um * $dbu))}] [expr {int($y / ($ring_bin_um * $dbu))}]] $load
+      continue
+    }
     set key [list [expr {int($x / ($bin_um * $dbu))}] [expr {int($y / ($bin_um * $dbu))}]]
-    dict lappend bins $key [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+    dict lappend bins $key $load
   }
   set first [level_buffers $bins $buffer_cell ${port}_bin]
 
@@ -49,7 +60,20 @@ proc enable_tree {port buffer_cell bin_um region_um} {
     dict lappend regions $key [list $name/A $x $y]
   }
   level_buffers $regions $buffer_cell ${port}_region
-  puts "enable_tree: $port, [llength [dict keys $bins]] bin buffers, [llength [dict keys $regions]] region buffers"
+  # the ring clock's branch: its bins' buffers under one root
+  set ring_loads 0
+  set ring_root {}
+  foreach {name x y} [level_buffers $ring $buffer_cell ${port}_ring_bin] {
+    dict lappend ring_root root [list $name/A $x $y]
+  }
+  if {[dict size $ring_root]} {
+    level_buffers $ring_root $buffer_cell ${port}_ring
+  }
+  dict for {key loads} $ring {
+    incr ring_loads [llength $loads]
+  }
+  puts "enable_tree: $port, [llength [dict keys $bins]] bin buffers, [llength [dict keys $regions]] region buffers,\
+    $ring_loads ring clock flops in [dict size $ring] bins on a branch of their own"
 }
 
 # A buffer for each group at the mean place of its loads; returns the

@@ -277,7 +277,7 @@ set test_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $test_ports
 buffer_ports
 source flow/are_top/enable_tree.tcl
-enable_tree scan_en BUFx24_ASAP7_75t_R 80 320
+enable_tree scan_en BUFx24_ASAP7_75t_R 80 320 16
 repair_design
 set_case_analysis 0 $test_ports
 
