@@ -27,3 +27,20 @@ proc read_sdc_with_tree {sdc} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
+
+# The functional SDC holds scan enable at 0, which hides its paths from
+# repair, while the shift mode times them (constraints/LEVEL_shift.sdc). So
+# the stages that repair lift that case after reading the SDC with the tree,
+# and give scan enable the shift mode's delays:
+# the same -min, so that hold is repaired as the shift mode times it, and a
+# -max moved earlier by the difference of the two periods, so that setup
+# keeps the room of the shift period.
+proc time_scan_enable {} {
+  set port [get_ports $::scan_enable]
+  set clock [get_clocks clk]
+  set lead [expr {$::shift_period_ps - [get_property $clock period]}]
+  unset_case_analysis $port
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max [expr {$::scan_enable_budget_ps - $lead}] $port
+  set_input_delay {*}$outside -min 0 $port
+}

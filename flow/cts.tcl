@@ -27,6 +27,7 @@ detailed_placement
 # balanced tree.
 estimate_parasitics -placement
 read_sdc_with_tree $sdc
+time_scan_enable
 estimate_parasitics -placement
 
 # setup, then hold at every corner

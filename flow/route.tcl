@@ -8,6 +8,7 @@ read_sdc $sdc
 set_wire_parasitics
 estimate_parasitics -placement
 read_sdc_with_tree $sdc
+time_scan_enable
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment

@@ -459,6 +459,46 @@ the stage that measures them.
      - not run
      - 181,537 (run 37's)
      - :doc:`top_route`
+   * - 45
+     - are_tile
+     - from the RTL on a new machine through the ECO, final stage, GDS and views (the flow of run 41), and its whole sign-off
+     - -10.5 placed, -29.0 after the tree, +2.2 final; sign-off: see record
+     - -101.6 placed, 0 final
+     - +9.7 SS, +0.4 FF final; sign-off: see record
+     - 0
+     - 0 router violations after 16 passes (17,675 after the first)
+     - 6,525.8
+     - :doc:`scan_enable`, runs/signoff.csv
+   * - 46
+     - are_top
+     - from the RTL on a new machine through placement (commit e6de7e3), stopped in its tree stage once the scan enable chain was found
+     - -5.7 placed
+     - -25.1 placed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`scan_enable`
+   * - 47
+     - are_top
+     - placement with the scan enable tree (commit 2e0bb76), tree, route with five detailed passes on run 45's tree-stage views
+     - -5.7 placed, -151.6 after the tree
+     - -27.1 placed, -47,575 after the tree
+     - -144.8 SS, -176.7 FF after the tree (2,434 hold buffers, RSZ-0064)
+     - 6,556 after ten global rounds
+     - see record
+     - 181,380 after the tree
+     - :doc:`scan_enable`
+   * - 48
+     - are_top
+     - scratch: placement with the ring clock's scan enable branch (commit 88166a7)
+     - -5.7 placed
+     - -21.5 placed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`scan_enable`
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

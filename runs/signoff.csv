@@ -5,14 +5,14 @@ are_tile,cell_area_um2,6490.56
 are_tile,core_area_um2,9887.47
 are_tile,die_area_um2,10107.8
 are_tile,excepted_endpoints,0
-are_tile,exceptions,4
-are_tile,hold_slack_ns,0.000347
+are_tile,exceptions,3
+are_tile,hold_slack_ns,-0.012772
 are_tile,period_ns,1
-are_tile,power_mw,21.996
-are_tile,setup_slack_ns,0.005089
+are_tile,power_mw,21.9957
+are_tile,setup_slack_ns,0.004059
 are_tile,synth_cells,36960
-are_tile,timed_endpoints,29122
-are_tile,wire_length_um,221060
+are_tile,timed_endpoints,36292
+are_tile,wire_length_um,221089
 are_top,bench_elements_per_cycle,64
 are_top,bench_latency_cycles,13
 are_top,cell_area_um2,14632.2

@@ -30,6 +30,10 @@ set pin_edges {
 # scan
 set scan_domains {clk 4}
 set scan_enable scan_en
+# the shift mode's scan enable budget and period, which the repair stages
+# give scan enable too (flow/corners.tcl, constraints/LEVEL_shift.sdc)
+set scan_enable_budget_ps 600
+set shift_period_ps 10000
 set test_enable test_mode
 set scan_in scan_in
 set scan_out scan_out

@@ -24,6 +24,10 @@ set sdc constraints/are_top_func.sdc
 # scan: the tiles hold chains 0 to 63, the top's own core flops 64 to 71 and
 # its ring flops 72
 set scan_enable scan_en
+# the shift mode's scan enable budget and period, which the repair stages
+# give scan enable too (flow/corners.tcl, constraints/LEVEL_shift.sdc)
+set scan_enable_budget_ps 450
+set shift_period_ps 10000
 set scan_in scan_in
 set scan_out scan_out
 set scan_core_chains {64 65 66 67 68 69 70 71}

@@ -92,6 +92,7 @@ write_db $out/5_cts_tree.odb
 
 estimate_parasitics -placement
 read_sdc_with_tree $sdc
+time_scan_enable
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold

@@ -1,0 +1,239 @@
+Scan enable in the shift mode, and hand-off constraints
+=======================================================
+
+Runs 45 to 48, on a new machine whose build cache was empty, with
+``make ... THREADS=4 are_tile_ROUTE_THREADS=12 are_top_ROUTE_THREADS=12``.
+
+* Run 45: the tile from its RTL by ``make are_tile`` (synthesis to views),
+  with the tile's flow of run 41.
+* Run 46: the top from its RTL at commit e6de7e3 through placement, on
+  run 45's placed views. Placement gave -5.7 ps at SS (TNS -25.1 ps), as in
+  run 43. Its tree stage was stopped once the scan enable chain below was
+  found.
+* Run 47: the top from placement at commit 2e0bb76, with the scan enable
+  tree, on run 45's placed and tree-stage views.
+* Run 48 (scratch): the top's placement stage with the tree of commit
+  88166a7, which gives the ring clock's flops a branch of their own.
+
+Scan enable before the change
+-----------------------------
+
+Both functional SDCs held ``scan_en`` at 0 and both shift SDCs at 1, by
+case analysis, and no SDC gave it an input delay. ``scripts/scan_enable_report.tcl``
+reports the worst setup and hold path from ``scan_en`` and counts the scan
+enable pins with a finite slack. With the SDCs of commit 8284fe8 it gave,
+on run 45's placed tile and run 46's placed top, at SS and FF, in both
+modes::
+
+    scan_enable_report: are_tile shift SS, build/are_tile/4_place.odb, old_are_tile_shift.sdc, test_mode free
+    No paths found.
+    No paths found.
+    scan_enable_report: 7170 scan enable pins; with a setup slack 0, with a hold slack 0
+
+    scan_enable_report: are_top shift SS, build/are_top/4_place.odb, old_are_top_shift.sdc, test_mode free
+    No paths found.
+    No paths found.
+    scan_enable_report: 16721 scan enable pins; with a setup slack 0, with a hold slack 0
+
+The report lifts the case analysis on ``test_mode``, because OpenSTA passes
+no clock edge through a clock gate whose test enable is held at 1, and the
+registers behind the gates would otherwise be left out of the count.
+
+The change
+----------
+
+The shift SDCs keep ``test_mode`` at 1, which the documents now say the
+tester holds for a whole test, and give ``scan_en`` an input delay instead
+of a case value: the tile's 600 ps port budget, and at the top 450 ps, the
+least budget of the functional ports, on ``clk``. The functional SDCs keep
+``scan_en`` at 0. Both timing-view SDCs leave ``scan_en`` free, so that the
+tile's view carries the setup and hold checks of its scan enable pin for
+the top.
+
+With the new shift SDC on run 46's placed top (ideal clocks), the first
+report showed why the enable had to be timed: the repair had strung the
+net from the port buffer into a chain of over a hundred BUFx24 along one
+Steiner tree, and the worst path reached tile 4's register at 16.0 ns::
+
+    4000.00 4000.00 v input external delay
+       3.15 4003.15 v scan_en (in)
+      49.12 4052.27 v input11385/Y (BUFx8_ASAP7_75t_R)
+      74.56 4126.83 v load_slew39872/Y (BUFx24_ASAP7_75t_R)
+     194.99 4321.82 v load_slew39717/Y (BUFx24_ASAP7_75t_R)
+      ...
+            -6122.97   slack (VIOLATED)
+
+(that report was taken with a 4 ns budget, which the later change cut to
+450 ps). The top's placement stage now builds the scan enable's tree by
+place (``flow/are_top/enable_tree.tcl``): a buffer for the loads of each
+80 um bin (58), a buffer for each 320 um region of bins (5), driven by the
+port buffer, and the electrical repair adds repeaters along the long wires.
+Run 47's placement, with that tree, reads -5.7 ps at SS (TNS -27.1 ps).
+
+The ring chain's 147 flops on ``ring_clk`` take ``scan_en`` as a crossing
+under the 1 ns bound from ``clk`` to ``ring_clk``. A first SDC gave the port
+a delay on each clock; the early sign-off then failed its crossing check
+(``ring_clk to clk: no bound on the paths to g_tile[0].u_tile/scan_en`` and
+15 more), because each clock's delay reaches the other domain, and its
+exceptions check, because false paths through the port for the pairs that
+cross matched no path before scan insertion. With one delay on ``clk`` the
+early runs of both levels pass their SDC checks.
+
+After the change
+----------------
+
+Run 47's tree database (``5_cts_tree.odb``: the top's tree on estimated
+wires, before repair), shift mode, clocks propagated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+   * - setup, worst of the core flops and tiles (tile 8's pin, through its
+       tree-stage view)
+     - +6,454.9 ps
+     - +7,445.5 ps
+   * - hold, worst of the core flops
+     - +296.4 ps
+     - +154.0 ps
+   * - the ring chain's flops against the 1 ns bound
+     - -1,830.3 ps
+     - -953.3 ps
+   * - scan enable pins with a setup and a hold slack
+     - 16,721 and 16,574
+     - 16,721 and 16,574
+
+The 147 pins without a hold slack are the ring chain's, whose crossing has
+no hold check. Of the -1,830.3 ps at SS, 1,291.8 ps is the clock arrival at
+the reference register (``g_tile[5].ctb_data[225]_reg``) that the port
+delay carries; ``-ignore_clock_latency`` takes the latency of a launching
+register off a crossing's bound, not that arrival. The rest is the path: on
+run 47's tree, 983 ps from the pin to the ring station's flops at x 370 to
+403 um, y 93 to 124 um, about 430 um from the pin, and 105 ps of setup. Run
+48 gave the ring flops 16 um bins under one root on the port buffer's net,
+which cut that path at placement from 984 ps to 619 ps (-148.7 ps against
+the bound without the reference's arrival). A crossing from a port whose
+budget counts from the mean clock arrival cannot meet a 1 ns bound while
+the core clock's insertion delay is above it, so this stays a listed miss
+(signoff/pending, are_top:slack).
+
+The tile: see `Run 45`_.
+
+Hand-off SDCs
+-------------
+
+``make handoff`` copied each level's functional and shift SDC. Each sources
+the sign-off command's helper by its install path and sets every port
+budget against ``at_mean_arrival``. ``scripts/handoff_read.tcl`` reads an
+SDC in OpenSTA alone with the level's final netlist, parasitics and the
+kit's Liberty, as a chip integration would; it was run under a mount
+namespace in which the install's folder is empty.
+
+``flow/handoff_sdc.tcl`` now writes each level's SDC for each mode and
+corner from the final database: the timer writes the constraints as read,
+and each port delay that had a reference pin is resolved to a number, the
+budget plus that register's late clock arrival for ``-max`` and its early
+arrival for ``-min`` (taken off an output delay), with the register and its
+arrivals in the file's header. Read again without the helper on the same
+database, the resolved SDC gave the same port setup and hold slacks as the
+mode's SDC: on run 45's placed tile (``issue`` in, ``res_valid`` out, both
+modes) and on run 47's tree database in a session with the install hidden
+(12 port slacks each in func and shift, ``ctb0_valid``, ``res_credit``,
+``ring_in_valid`` in and ``res_valid``, ``ctb0_credit``, ``ring_out_valid``
+out, all equal). The top's hand-off SDCs from its final database are not
+yet made: run 47 has not reached its final stage.
+
+Run 45
+------
+
+``make are_tile`` rebuilt the tile from its RTL with the flow of run 41.
+Synthesis (36,960 cells), placement (-10.5 ps, TNS -101.6 ps) and the tree
+(-29.0 ps, hold +13.4 ps at SS and +3.3 ps at FF) gave run 36's figures.
+The detailed route reached no violations after 16 passes (17,675, 4,105,
+3,680, 819, 375, 278, 161, 96, 49, 49, 49, 8, 8 and 0 after the passes;
+run 36: 5 left), in 2 h 28 min beside the top's tree and route stages. The
+ECO swapped 55 cells, and the final stage reads +2.2 ps at SS, hold +9.7 ps
+at SS and +0.4 ps at FF, 43,912 cells (RVT 39,615, LVT 4,286, SLVT 11).
+
+The routed tile's view now carries scan enable's checks at its pin: setup
+1,471.8 to 1,551.9 ps and hold 269.5 to 292.5 ps at SS after ``clk``.
+
+``scripts/scan_enable_report.tcl`` on the routed tile with its parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - SS
+     - FF
+   * - shift, commit 8284fe8
+     - No paths found; 0 of 7,170 pins
+     - not run
+   * - shift, now
+     - setup +7,338.1 ps, hold -7.8 ps, 2 of 7,170 pins below 0
+     - setup +8,029.7 ps, hold -11.3 ps, 2 pins below 0
+   * - func, now
+     - No paths found; 0 pins (scan enable held at 0)
+     -
+
+The hold misses are at ``gen_lane[0].u_lane.t6_exponent[7]_reg`` and one
+more flop that the port buffer ``input2615`` drives directly, 27 ps from
+the pin at FF, with their clock 29 ps after the reference register's.
+
+Whole sign-off: ``signoff run signoff/are_tile.toml -j 2 --record``
+(47 min, beside the top's route) ended::
+
+    SIGNOFF FAIL are_tile (not signed off): 25 passed; failed: slack
+
+Routing and drc, open since run 36, pass: no route marker and no judged DRC
+marker (the deck on 36 of the die's 117 windows). Setup is +4.1 ps at SS;
+IR drop 0.35% on VDD and 0.26% on VSS; power 22.0 mW. Timed endpoints rose
+from 29,122 to 36,292, the scan enable pins of the shift mode among them.
+Slack fails on hold only::
+
+    fail hold/func/FF: -7.4e-05 ns (at least 0), tile_id[2] to gen_lane[0].u_lane.tile_id[2]_reg/D; 1 of 14420 endpoints miss
+    fail hold/shift/SS: -0.010488 ns (at least 0), scan_en to gen_lane[0].u_lane.t6_exponent[7]_reg/SE; 3 of 21590 endpoints miss
+    fail hold/shift/TT: -0.010895 ns (at least 0), scan_en to gen_lane[0].u_lane.t6_exponent[7]_reg/SE; 3 of 21590 endpoints miss
+    fail hold/shift/FF: -0.012772 ns (at least 0), scan_en to gen_lane[0].u_lane.t6_exponent[7]_reg/SE; 4 of 21590 endpoints miss
+
+The verdict is FAIL and not OPEN, because the run started with the tile's
+old pending rows (routing, drc) taken out and no slack row; signoff/pending
+now lists both hold misses. The functional one is on a port net that the
+placement stage keeps from later repair. The shift ones were not seen by
+the flow's hold repair, whose SDC holds scan enable at 0: the repair stages
+now lift that case and give scan enable the shift mode's delays, its -max
+moved earlier by the difference of the periods (``time_scan_enable`` in
+flow/corners.tcl). On a scratch tree stage from run 45's placement that
+left no scan enable pin below 0 (hold +11.0 ps at FF, setup +8,326.5 ps),
+with 3,560 hold buffers against 3,555. The tile has not been routed again
+with it.
+
+Hand-off SDCs of run 45, read by ``sta`` alone (``scripts/handoff_read.tcl``)
+with the install's folder hidden::
+
+    handoff_read: read_sdc of old_are_tile_func.sdc stopped: Error: old_are_tile_func.sdc, 28 couldn't read file "/opt/signoff/sdc.tcl": no such file or directory
+    handoff_read: clocks 1, inputs 634
+    No paths found.   (from the inputs and to the outputs, max and min)
+    Warning: There are 2816 unconstrained endpoints.
+
+    handoff_read: read_sdc of build/are_tile/handoff_sdc/are_tile_func_ss.sdc read to its end
+    u_inq.gen_port[5].gen_entry[4].entry[26]_reg/D (SDFHx1_ASAP7_75t_R) 1296.33 1292.27    4.06 (MET)
+    gen_lane[0].u_lane.tile_id[2]_reg/D (SDFHx1_ASAP7_75t_R)  414.23  425.69   11.46 (MET)
+    scan_out[0] (output)                  792.02  662.68  129.34 (MET)
+    scan_out[3] (output)                  372.98  475.51  102.53 (MET)
+
+The old shift SDC stopped at the same line (13,364 unconstrained
+endpoints). The new shift SDCs read to their end; OpenSTA alone then leaves
+10,688 endpoints unconstrained, the registers behind the clock gates, which
+``test_mode`` at 1 stops in OpenSTA (the sign-off times them itself). All
+six tile SDCs (func and shift at SS, TT and FF) were written; each resolved
+1,544 (func) or 1,546 (shift) port delays against one reference register.
+
+A later ``make are_tile-handoff-sdc`` at THREADS=2 started the tile's
+stages again, since every stage hash holds the thread count; it was
+stopped in its route. Its synthesis, placement and tree gave run 45's
+figures but not the same bytes. Run 45's route, ECO, final database, GDS
+and views were kept, the stage hashes were written again for THREADS=4,
+and the six SDCs were made by the rule's own commands.
