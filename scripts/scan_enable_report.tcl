@@ -45,6 +45,7 @@ foreach side {max min} {
 # only a path from scan_en can give them
 set total 0
 set reached {max 0 min 0}
+set failing {max 0 min 0}
 foreach pin [get_pins -hierarchical */SE] {
   if {![string match SDF* [[[$pin instance] cell] name]]} {
     continue
@@ -54,7 +55,11 @@ foreach pin [get_pins -hierarchical */SE] {
     set slack [get_property $pin slack_$side]
     if {[string is double -strict $slack] && abs($slack) < 1e20} {
       dict incr reached $side
+      if {$slack < 0} {
+        dict incr failing $side
+      }
     }
   }
 }
-puts "scan_enable_report: $total scan enable pins; with a setup slack [dict get $reached max], with a hold slack [dict get $reached min]"
+puts "scan_enable_report: $total scan enable pins; with a setup slack [dict get $reached max] ([dict get $failing max] below 0),\
+  with a hold slack [dict get $reached min] ([dict get $failing min] below 0)"
