@@ -12,7 +12,7 @@ L-shaped control top `are_top`, with 16 residual SRAMs.
 The picture is the routed top of run 37 (`make build/are_top/6_final.png`):
 16 tiles as abstracts, the top's wires over and between them after one
 detailed pass, and the north-east quarter notched out. The placed top of
-run 10 is in doc/images/are_top_place.png, the routed tile of run 36 in
+run 10 is in doc/images/are_top_place.png, the routed tile of run 45 in
 doc/images/are_tile_route.png.
 
 ## Targets and results
@@ -37,9 +37,10 @@ doc/images/are_tile_route.png.
 | flat timing across the hierarchy | setup and hold met, and the difference from the top's own slack written down | run 40 with run 36's tile, each tile on its own parasitics: func SS setup -453.7 ps and hold -298.8 ps (the top's own report -435.4 and -264.7), FF setup +90.7 ps and hold -165.1 ps (equal); registers inside the tiles: hold -22.6 ps at SS and -83.3 ps at FF on paths from the top, against +0.3 ps in the tile's own sign-off; shift mode leaves the gated registers untimed flat | `make flat-timing`, runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.6% of lines (464 of 466), 97.9% of branches (232 of 237), with the flush probes of the formats test | `signoff run signoff/are_top.toml --only bench,coverage,mutants`, runs/mutants.rst |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
-| static IR drop | 0.75% tile, 2.25% top | tile: 0.35% (run 41); top, run 40: 2.62% on VDD at the west edge and 3.65% on VSS along the south edge, where the VSS bumps start 42 um in: not met. Run 44 (scratch, M8 at 3.2 um and M9 at 8.0 um): VDD 2.31%, over the limit only at the feed band's waypoints; VSS not measured | `signoff run signoff/are_top.toml --record`, runs/top_route.rst |
-| tile route | no router violations | run 36: 5 after 16 passes, in the south-east corner (run 28: 18 after 15): not met. Run 41's ECO (55 LVT and 11 SLVT swaps, 2 slew swaps, `make are_tile-eco`): WNS +3.3 ps at SS on the extracted wires, hold +0.2 ps at FF. A scratch reroute of the violating nets with every other net held left a short, and is not in the flow | runs/tile_second_route.rst |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 41, whole sign-off: SIGNOFF OPEN, 24 checks pass, setup +5.1 ps and hold +0.3 ps; open: 3 route markers and 1 V4 spacing marker in the south-east corner, no short (both in signoff/pending); top, run 40, whole sign-off: pass: lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, placement, mutants, grid, crossings, power, parasitics, corners, macros; lvs 1,492 shorts; slack -435.4 ps setup and -264.7 ps hold at SS, hold -165.1 ps at FF; electrical 2,164 pins over the slew limit at SS; ir 2.62% on VDD and 3.65% on VSS; clocks 234.1 ps of port-register skew at SS; drc 4,339 markers in 24 judged rules on 990 of 4,950 windows; all in signoff/pending. routing 26,003 markers in 40 of 44 rules. The run ended SIGNOFF FAIL, since its pending rows were added after it started (5 h 30 min at -j 3). | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/tile_second_route.rst, runs/top_route.rst |
+| static IR drop | 0.75% tile, 2.25% top | tile: 0.35% on VDD and 0.26% on VSS (run 45); top, run 40: 2.62% on VDD at the west edge and 3.65% on VSS along the south edge, where the VSS bumps start 42 um in: not met. Run 44 (scratch, M8 at 3.2 um and M9 at 8.0 um): VDD 2.31%, over the limit only at the feed band's waypoints; VSS not measured | `signoff run signoff/are_top.toml --record`, runs/top_route.rst |
+| tile route | no router violations | run 45, the tile rebuilt from its RTL: 0 after 16 passes (run 36: 5); its ECO (55 swaps) and final stage: WNS +2.2 ps at SS on the extracted wires, hold +0.4 ps at FF | runs/scan_enable.rst, runs/tile_second_route.rst |
+| scan enable in the shift mode, SS and FF | setup and hold met at every scan enable pin of both levels | tile, run 45 sign-off: setup met, hold -10.5 ps at SS and -12.8 ps at FF on 3 to 4 pins beside the port buffer (the repair stages now time scan enable; not rebuilt); top, run 47's tree database: setup +6,454.9 ps and hold +296.4 ps at SS, +154.0 ps at FF at the core flops and tiles; the ring chain's 147 flops, a crossing, -1,830.3 ps against the 1 ns bound at SS, 1,291.8 ps of it the reference register's clock arrival that the port delay carries: not met | runs/scan_enable.rst, `scripts/scan_enable_report.tcl` |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 45, whole sign-off: SIGNOFF FAIL, 25 checks pass, routing, drc and lvs among them, setup +4.1 ps; slack fails on hold, -0.074 ps at FF in func mode on a port net and -12.8 ps at FF in shift mode on scan enable pins, both now in signoff/pending; top, run 40, whole sign-off: pass: lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, placement, mutants, grid, crossings, power, parasitics, corners, macros; lvs 1,492 shorts; slack -435.4 ps setup and -264.7 ps hold at SS, hold -165.1 ps at FF; electrical 2,164 pins over the slew limit at SS; ir 2.62% on VDD and 3.65% on VSS; clocks 234.1 ps of port-register skew at SS; drc 4,339 markers in 24 judged rules on 990 of 4,950 windows; all in signoff/pending. routing 26,003 markers in 40 of 44 rules. The run ended SIGNOFF FAIL, since its pending rows were added after it started (5 h 30 min at -j 3). | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/tile_second_route.rst, runs/top_route.rst |
 
 ## State
 
@@ -59,38 +60,38 @@ pass). Each of these checks fails on a bad input (`make checks-negative`,
 runs/own_checks.rst). The early sign-off runs of the placed tile and of the
 top's synthesised netlist pass.
 
-Open: routing and sign-off. Both levels were built again from their RTL on
-a new machine (runs 36 and 37). The tile's route ended with 5 router
-violations after 16 passes. With SLVT twins in its ECO (run 41) the tile
-meets setup (+5.1 ps) and hold in sign-off, which ends SIGNOFF OPEN on
-4 markers in the south-east corner at queue 7's entries
-(runs/tile_second_route.rst). Rerouting those nets alone moved a short
-along the corner's flops and clock buffers, so the corner wants room in
-placement. The top (run 40, run 37's route with the routed
-tile's abstract) has a routed database, final stage, GDS and hand-off
-views from make, but its one detailed pass left 32,691 router violations (five passes in
-scratch, run 42, left 9,409, nearly all at the spine's foot, where the
-placement now spreads the contribution registers; run 43 is that placement
-with five passes: overflow 7,506 after global route against 14,015, and
-25,396 and 9,921 violations after the first two passes against 33,125 and
-13,668, with the tree stage worse on setup at -170.5 ps; it ended with the
-session in its third pass),
-and on its extracted wires it misses setup by 435.4 ps and hold by
-264.7 ps at SS (runs/top_route.rst). Its tree meets review finding R15 at
-FF and not at SS. The register tree's late leaves lie at the die's edges
-on branches buffered for length; a step that moves them onto nearby tree
-buffers was worse after repair and is not in the flow
-(runs/top_clock_tree.rst). The top's whole sign-off (run 40) fails lvs, slack, electrical, ir, clocks, drc and routing, each now with a row in signoff/pending.
+Open: sign-off at both levels. On a new machine the tile was built again
+from its RTL (run 45): its route ended with no violations after 16 passes,
+and its whole sign-off passes routing, drc and lvs with 25 checks, setup
++4.1 ps, but fails slack on two hold misses, -0.074 ps at FF in func mode
+on a port net kept from repair and -12.8 ps at FF in shift mode on scan
+enable pins beside the port buffer (runs/scan_enable.rst). The shift mode
+now times scan enable at both levels, and the repair stages give it the
+shift mode's delays, which cleared those pins on a scratch tree stage; the
+tile has not been routed again with it. The top was built again with a
+scan enable tree (run 47): placement -5.7 ps, tree stage -151.6 ps setup
+and -176.7 ps hold at FF, global route overflow 6,556, and its five-pass
+route was in its second detailed pass when this was written (24,361
+violations after the first; run 43: 25,396). Its last complete layout is still run 40 (run
+37's route, one detailed pass, 32,691 router violations; setup -435.4 ps
+and hold -264.7 ps at SS), whose whole sign-off fails lvs, slack,
+electrical, ir, clocks, drc and routing, each with a row in
+signoff/pending (runs/top_route.rst). In shift mode the ring chain's
+147 flops take scan enable as a crossing under the 1 ns bound, which counts
+the reference register's clock arrival that the port delay carries, so no
+layout of the top meets it while the core clock's insertion delay is above
+1 ns (-1,830.3 ps at SS on run 47's tree). The top's tree meets review
+finding R15 at FF and not at SS (runs/top_clock_tree.rst).
 signoff/pending lists the open checks of both levels.
-`make handoff` collects the hand-off views of both levels (run 36's tile
-and run 40's top).
-Flat timing across the hierarchy (`make flat-timing`) ran in both modes on
-run 40 and run 36's tile. In func mode it reads setup 18.3 ps and hold
-34.1 ps worse than the top's own report at SS and equal at FF, and the
-tiles' registers miss hold by up to 83.3 ps at FF on paths from the top
-(runs/top_route.rst).
-The recovery ECO and the leakage report are
-not run. The design is not signed off.
+`make handoff` collects the hand-off views of both levels; its SDCs now
+stand alone, one for each mode and corner, written from the final database
+(run 45's tile; the top's wait for a final stage).
+Flat timing across the hierarchy (`make flat-timing`) last ran on run 40
+with run 36's tile: in func mode it reads setup 18.3 ps and hold 34.1 ps
+worse than the top's own report at SS and equal at FF, and the tiles'
+registers miss hold by up to 83.3 ps at FF on paths from the top
+(runs/top_route.rst). The recovery ECO and the leakage report are not run.
+The design is not signed off.
 
 RTL freeze is declared at this commit for the RTL of commit f8f37d5, the last RTL change, from which both routed levels were built and on which each has now run its whole sign-off once (tile run 36: die 122.742 x 82.35 um, 10,107.8 um2, cell area 6,490.6 um2; top run 40: die area 485,070 um2 in a 985.0 x 492.5 um box, own cell area 14,632 um2). Coverage runs in CI, and from here on an RTL change needs a reason from a report, a review finding or a failing test. The figures of runs 36 and 40 come from the flow at commit 4f02829.
 doc/design_review.rst lists each review finding with the run that covers
@@ -108,7 +109,7 @@ what the flow builds.
 |---|---|
 | `make ci` | the test command: model unit tests, bench on both levels with coverage and mutants, the tile's flow through placement, early sign-off of both levels, floorplan check of the placed tile |
 | `make are_tile` | tile from synthesis through routing, its GDS, pictures and views |
-| `make are_top` | top from synthesis through GDS, with the tile's views (its detailed route runs one pass, runs/top_route.rst) |
+| `make are_top` | top from synthesis through GDS, with the tile's views (its detailed route runs five passes, runs/top_route.rst) |
 | `make LEVEL-cts`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | a level up to one stage |
 | `make are_tile-eco` | the tile's Vt swaps (LVT, then SLVT) on its routed and extracted database, which its final stage starts from |
 | `make checks` | the project's own checks |
@@ -116,7 +117,8 @@ what the flow builds.
 | `make mutant-proofs` | Yosys proofs for the mutants that no bench run catches, each with a failing run on a change that shows (runs/mutants.rst) |
 | `make flat-timing` | the routed top timed with every tile as its own netlist and parasitics |
 | `make are_top-clock-report` | clock arrival at the top's port registers against the register mean |
-| `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of both levels in build/handoff/ |
+| `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of both levels in build/handoff/; the constraints are one SDC for each mode and corner with the port budgets resolved to numbers, which reads without the sign-off command (`make LEVEL-handoff-sdc`, flow/handoff_sdc.tcl) |
+| `scripts/scan_enable_report.tcl`, `scripts/handoff_read.tcl` | reports for the run records: setup and hold from `scan_en` in one mode and corner, and one SDC read in OpenSTA alone (runs/scan_enable.rst) |
 | `signoff run signoff/are_tile.toml` | the whole sign-off of a level |
 | `python3 model/gen_cases.py` | rewrites the replay vectors in tests/cases/ |
 
