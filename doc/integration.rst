@@ -74,7 +74,7 @@ held at 1 for the whole test, and ``scan_en`` switches between shift and
 capture. It is timed in that mode on ``clk`` at the 10 ns shift period with
 a 450 ps budget, at the top's flops and, through each tile's timing view,
 at the flops inside the tiles; the ring chain's flops take it as a crossing,
-within 1 ns of the ``clk`` edge.
+within 1 ns of the ``clk`` edge, which the top misses (signoff/pending).
 
 Contribution credits
 --------------------
