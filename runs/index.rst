@@ -481,12 +481,12 @@ the stage that measures them.
      - :doc:`scan_enable`
    * - 47
      - are_top
-     - placement with the scan enable tree (commit 2e0bb76), tree, route with five detailed passes on run 45's tree-stage views
+     - placement with the scan enable tree (commit 2e0bb76), tree, route with five detailed passes on run 45's tree-stage views, final stage
      - -5.7 placed, -151.6 after the tree
      - -27.1 placed, -47,575 after the tree
      - -144.8 SS, -176.7 FF after the tree (2,434 hold buffers, RSZ-0064)
      - 6,556 after ten global rounds
-     - see record
+     - 3,288 router violations after five passes, 3,235 at the spine's foot; final -356.5 ps setup, -214.8 ps SS and -225.6 ps FF hold
      - 181,380 after the tree
      - :doc:`scan_enable`
    * - 48

@@ -237,3 +237,57 @@ stopped in its route. Its synthesis, placement and tree gave run 45's
 figures but not the same bytes. Run 45's route, ECO, final database, GDS
 and views were kept, the stage hashes were written again for THREADS=4,
 and the six SDCs were made by the rule's own commands.
+
+Run 47
+------
+
+The top from placement at commit 2e0bb76, with the scan enable tree of
+that commit (no ring branch yet), by ``make build/are_top/5_route.odb``;
+the tile-abstract and final stages were then run by their own commands,
+since the flow's later commits changed inputs of every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 43
+     - run 47
+   * - placement, SS
+     - -5.7 ps (TNS -25.1 ps)
+     - -5.7 ps (TNS -27.1 ps)
+   * - after the tree, setup at SS
+     - -170.5 ps
+     - -151.6 ps (TNS -47,575 ps), +181.1 ps at FF
+   * - after the tree, hold at SS and FF
+     - -144.7 and -176.6 ps
+     - -144.8 and -176.7 ps, 2,434 hold buffers (RSZ-0064)
+   * - global route overflow after ten rounds
+     - 7,506
+     - 6,556
+   * - violations after the five detailed passes
+     - 25,396 and 9,921 after two; stopped
+     - 24,361, 8,468, 6,697, 3,780 and 3,288
+   * - final stage, extracted wires: setup at SS and FF
+     -
+     - -356.5 ps (TNS -104,633 ps) and -27.8 ps
+   * - final stage: hold at SS and FF
+     -
+     - -214.8 ps and -225.6 ps
+
+The route stage took 3 h 5 min at 12 threads, up to 31 GB. Of the 3,288
+violations left, 3,235 lie between x 401 and 450 um and y 4 and 13 um, the
+first rows of the input band at the spine's foot (run 42: 9,057 there): end-of-line
+keep-out 1,488, shorts 780, cut spacing 367, end-of-line spacing 313 and
+metal spacing 294, most on M3 and M4. The top's insertion delay at SS is
+1,238.8 ps on average over the 16,574 core sinks (1,111.2 to 1,442.2 ps),
+and 239.8 ps on the ring clock's 147.
+
+Scan enable on run 47's final database with its parasitics, shift mode:
+setup +6,387.3 ps at SS and +7,460.7 ps at FF at the core flops and tiles,
+hold +214.0 ps at SS and +104.4 ps at FF, no core pin below 0; the ring
+chain's 147 flops read -1,716.2 ps at SS (1,323.7 ps of it the reference
+register's clock arrival) and -854.1 ps at FF against the 1 ns bound.
+
+The top's whole sign-off was not run on run 47, so the top's rows in
+signoff/pending still give run 40's figures. The picture in
+doc/images/are_top_route.png is run 47's routed top.

@@ -9,9 +9,9 @@ L-shaped control top `are_top`, with 16 residual SRAMs.
 
 ![routed top](doc/images/are_top_route.png)
 
-The picture is the routed top of run 37 (`make build/are_top/6_final.png`):
-16 tiles as abstracts, the top's wires over and between them after one
-detailed pass, and the north-east quarter notched out. The placed top of
+The picture is the routed top of run 47 (`make build/are_top/6_final.png`):
+16 tiles as abstracts, the top's wires over and between them after five
+detailed passes, and the north-east quarter notched out. The placed top of
 run 10 is in doc/images/are_top_place.png, the routed tile of run 45 in
 doc/images/are_tile_route.png.
 
@@ -33,7 +33,7 @@ doc/images/are_tile_route.png.
 | top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 34, repeated by run 37: met at FF (input band -19.6 to +14.7 ps, west band -16.0 to +3.4 ps); not met at SS (input band -3.3 to +48.0 ps, 1,982 of 8,487 beyond 30 ps; west band -50.0 to -23.5 ps, 872 of 1,035 beyond); register mean 1,190.1 ps at SS, 646.1 ps at FF; tile pins 759.9 to 872.9 ps at SS (run 30: 481.9 to 687.5 ps) | runs/top_clock_tree.rst, `make are_top-clock-report` |
 | top after the clock tree, SS and FF | setup and hold met | run 34, repeated by run 37: setup -112.7 ps (TNS -9,558 ps) at SS, +201.3 ps at FF; hold -155.3 ps at SS and -150.5 ps at FF after 185 hold cells, the repair stopped (RSZ-0064); 98,294 cells, 72.0% RVT, 28.0% LVT: not met | runs/top_clock_tree.rst |
 | top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage; run 29, with M2 and M3 held back more: 17,010 after ten rounds; run 37: 14,015 after ten rounds (M3 4,797, M5 4,539, M7 4,174; run 34: 14,021); setup -454.4 ps and hold -329.7 ps at SS on its wires, without repair: not met | runs/top_route.rst |
-| top detailed route | no router violations | run 37: 32,691 violations after its one pass (1 h 14 min at 12 threads, 3,439 mm of wire; run 34: 33,578); run 42, run 37's global route through five passes in scratch: 9,409, of them 9,057 in one spot at the spine's foot: not met | runs/top_route.rst |
+| top detailed route | no router violations | run 47, five passes: 3,288 violations (24,361 after the first), 3,235 of them at the spine's foot, x 401 to 450 um, y 4 to 13 um; run 40 (run 37's route, one pass): 32,691: not met | runs/scan_enable.rst, runs/top_route.rst |
 | flat timing across the hierarchy | setup and hold met, and the difference from the top's own slack written down | run 40 with run 36's tile, each tile on its own parasitics: func SS setup -453.7 ps and hold -298.8 ps (the top's own report -435.4 and -264.7), FF setup +90.7 ps and hold -165.1 ps (equal); registers inside the tiles: hold -22.6 ps at SS and -83.3 ps at FF on paths from the top, against +0.3 ps in the tile's own sign-off; shift mode leaves the gated registers untimed flat | `make flat-timing`, runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.6% of lines (464 of 466), 97.9% of branches (232 of 237), with the flush probes of the formats test | `signoff run signoff/are_top.toml --only bench,coverage,mutants`, runs/mutants.rst |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
@@ -71,16 +71,17 @@ shift mode's delays, which cleared those pins on a scratch tree stage; the
 tile has not been routed again with it. The top was built again with a
 scan enable tree (run 47): placement -5.7 ps, tree stage -151.6 ps setup
 and -176.7 ps hold at FF, global route overflow 6,556, and its five-pass
-route was in its second detailed pass when this was written (24,361
-violations after the first; run 43: 25,396). Its last complete layout is still run 40 (run
-37's route, one detailed pass, 32,691 router violations; setup -435.4 ps
-and hold -264.7 ps at SS), whose whole sign-off fails lvs, slack,
-electrical, ir, clocks, drc and routing, each with a row in
-signoff/pending (runs/top_route.rst). In shift mode the ring chain's
+route left 3,288 router violations after five passes, 3,235 of them in the
+input band's first rows at the spine's foot (x 401 to 450 um, y 4 to
+13 um). Its final stage reads setup -356.5 ps and hold -214.8 ps at SS and
+-225.6 ps at FF on the extracted wires. Its whole sign-off was not run; the
+last one is run 40's (one detailed pass, 32,691 router violations), which
+fails lvs, slack, electrical, ir, clocks, drc and routing, each with a row
+in signoff/pending (runs/top_route.rst). In shift mode the ring chain's
 147 flops take scan enable as a crossing under the 1 ns bound, which counts
 the reference register's clock arrival that the port delay carries, so no
 layout of the top meets it while the core clock's insertion delay is above
-1 ns (-1,830.3 ps at SS on run 47's tree). The top's tree meets review
+1 ns (-1,716.2 ps at SS on run 47's final database). The top's tree meets review
 finding R15 at FF and not at SS (runs/top_clock_tree.rst).
 signoff/pending lists the open checks of both levels.
 `make handoff` collects the hand-off views of both levels; its SDCs now
