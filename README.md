@@ -32,14 +32,14 @@ doc/images/are_tile_route.png.
 | tile global route | no overflow | run 26: 0 overflow on M2 to M5, 31.8% used; run 28, with the kit's cut resistances in the estimate: WNS -21.0 ps, hold +4.0 ps at FF after repair | runs/tile_second_route.rst |
 | top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 34, repeated by run 37: met at FF (input band -19.6 to +14.7 ps, west band -16.0 to +3.4 ps); not met at SS (input band -3.3 to +48.0 ps, 1,982 of 8,487 beyond 30 ps; west band -50.0 to -23.5 ps, 872 of 1,035 beyond); register mean 1,190.1 ps at SS, 646.1 ps at FF; tile pins 759.9 to 872.9 ps at SS (run 30: 481.9 to 687.5 ps) | runs/top_clock_tree.rst, `make are_top-clock-report` |
 | top after the clock tree, SS and FF | setup and hold met | run 34, repeated by run 37: setup -112.7 ps (TNS -9,558 ps) at SS, +201.3 ps at FF; hold -155.3 ps at SS and -150.5 ps at FF after 185 hold cells, the repair stopped (RSZ-0064); 98,294 cells, 72.0% RVT, 28.0% LVT: not met | runs/top_clock_tree.rst |
-| top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage; run 29, with M2 and M3 held back more: 17,010 after ten rounds; run 37: 14,015 after ten rounds (M3 4,797, M5 4,539, M7 4,174; run 34: 14,021); setup -454.4 ps and hold -329.7 ps at SS on its wires, without repair: not met | runs/top_route.rst |
+| top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage; run 29, with M2 and M3 held back more: 17,010 after ten rounds; run 37: 14,015 after ten rounds (M3 4,797, M5 4,539, M7 4,174; run 34: 14,021); run 47, with the spread input band: 6,556; setup -454.4 ps and hold -329.7 ps at SS on its wires, without repair: not met | runs/top_route.rst |
 | top detailed route | no router violations | run 47, five passes: 3,288 violations (24,361 after the first), 3,235 of them at the spine's foot, x 401 to 450 um, y 4 to 13 um; run 40 (run 37's route, one pass): 32,691: not met | runs/scan_enable.rst, runs/top_route.rst |
 | flat timing across the hierarchy | setup and hold met, and the difference from the top's own slack written down | run 40 with run 36's tile, each tile on its own parasitics: func SS setup -453.7 ps and hold -298.8 ps (the top's own report -435.4 and -264.7), FF setup +90.7 ps and hold -165.1 ps (equal); registers inside the tiles: hold -22.6 ps at SS and -83.3 ps at FF on paths from the top, against +0.3 ps in the tile's own sign-off; shift mode leaves the gated registers untimed flat | `make flat-timing`, runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.6% of lines (464 of 466), 97.9% of branches (232 of 237), with the flush probes of the formats test | `signoff run signoff/are_top.toml --only bench,coverage,mutants`, runs/mutants.rst |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: 0.35% on VDD and 0.26% on VSS (run 45); top, run 40: 2.62% on VDD at the west edge and 3.65% on VSS along the south edge, where the VSS bumps start 42 um in: not met. Run 44 (scratch, M8 at 3.2 um and M9 at 8.0 um): VDD 2.31%, over the limit only at the feed band's waypoints; VSS not measured | `signoff run signoff/are_top.toml --record`, runs/top_route.rst |
 | tile route | no router violations | run 45, the tile rebuilt from its RTL: 0 after 16 passes (run 36: 5); its ECO (55 swaps) and final stage: WNS +2.2 ps at SS on the extracted wires, hold +0.4 ps at FF | runs/scan_enable.rst, runs/tile_second_route.rst |
-| scan enable in the shift mode, SS and FF | setup and hold met at every scan enable pin of both levels | tile, run 45 sign-off: setup met, hold -10.5 ps at SS and -12.8 ps at FF on 3 to 4 pins beside the port buffer (the repair stages now time scan enable; not rebuilt); top, run 47's tree database: setup +6,454.9 ps and hold +296.4 ps at SS, +154.0 ps at FF at the core flops and tiles; the ring chain's 147 flops, a crossing, -1,830.3 ps against the 1 ns bound at SS, 1,291.8 ps of it the reference register's clock arrival that the port delay carries: not met | runs/scan_enable.rst, `scripts/scan_enable_report.tcl` |
+| scan enable in the shift mode, SS and FF | setup and hold met at every scan enable pin of both levels | tile, run 45 sign-off: setup met, hold -10.5 ps at SS and -12.8 ps at FF on 3 to 4 pins beside the port buffer (the repair stages now time scan enable; not rebuilt); top, run 47's final database: setup +6,387.3 ps and hold +214.0 ps at SS, +104.4 ps at FF at the core flops and tiles; the ring chain's 147 flops, a crossing, -1,716.2 ps against the 1 ns bound at SS, 1,323.7 ps of it the reference register's clock arrival that the port delay carries: not met | runs/scan_enable.rst, `scripts/scan_enable_report.tcl` |
 | routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 45, whole sign-off: SIGNOFF FAIL, 25 checks pass, routing, drc and lvs among them, setup +4.1 ps; slack fails on hold, -0.074 ps at FF in func mode on a port net and -12.8 ps at FF in shift mode on scan enable pins, both now in signoff/pending; top, run 40, whole sign-off: pass: lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, placement, mutants, grid, crossings, power, parasitics, corners, macros; lvs 1,492 shorts; slack -435.4 ps setup and -264.7 ps hold at SS, hold -165.1 ps at FF; electrical 2,164 pins over the slew limit at SS; ir 2.62% on VDD and 3.65% on VSS; clocks 234.1 ps of port-register skew at SS; drc 4,339 markers in 24 judged rules on 990 of 4,950 windows; all in signoff/pending. routing 26,003 markers in 40 of 44 rules. The run ended SIGNOFF FAIL, since its pending rows were added after it started (5 h 30 min at -j 3). | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/tile_second_route.rst, runs/top_route.rst |
 
 ## State
