@@ -142,8 +142,8 @@ mode's SDC: on run 45's placed tile (``issue`` in, ``res_valid`` out, both
 modes) and on run 47's tree database in a session with the install hidden
 (12 port slacks each in func and shift, ``ctb0_valid``, ``res_credit``,
 ``ring_in_valid`` in and ``res_valid``, ``ctb0_credit``, ``ring_out_valid``
-out, all equal). The top's hand-off SDCs from its final database are not
-yet made: run 47 has not reached its final stage.
+out, all equal). The SDCs of both levels' final databases are under
+`Run 45`_ and `Run 47`_.
 
 Run 45
 ------
@@ -287,6 +287,29 @@ setup +6,387.3 ps at SS and +7,460.7 ps at FF at the core flops and tiles,
 hold +214.0 ps at SS and +104.4 ps at FF, no core pin below 0; the ring
 chain's 147 flops read -1,716.2 ps at SS (1,323.7 ps of it the reference
 register's clock arrival) and -854.1 ps at FF against the 1 ns bound.
+
+Hand-off SDCs of run 47: ``flow/handoff_sdc.tcl`` wrote all six from the
+final database (19,114 port delays resolved in func, 19,116 in shift,
+against two reference registers, one on each clock), by the rule's own
+commands. Read by ``sta`` alone with the install's folder hidden::
+
+    handoff_read: read_sdc of old_are_top_func.sdc stopped: Error: old_are_top_func.sdc, 38 couldn't read file "/opt/signoff/sdc.tcl": no such file or directory
+    handoff_read: clocks 2, inputs 8400
+    No paths found.   (from the inputs and to the outputs, max and min)
+    Warning: There are 9404 unconstrained endpoints.
+
+    handoff_read: read_sdc of build/are_top/handoff_sdc/are_top_func_ss.sdc read to its end
+    u_core_reset_sync.stage1_reg/D (SDFHx1_ASAP7_75t_R)  968.25  367.41  600.83 (MET)
+    head_slot[20]_reg/D (SDFHx1_ASAP7_75t_R) 2026.53 2270.95 -244.42 (VIOLATED)
+    scan_out[19] (output)                2240.98 2497.98 -257.01 (VIOLATED)
+
+    handoff_read: read_sdc of build/are_top/handoff_sdc/are_top_shift_ss.sdc read to its end
+    u_ring.frame_valid_reg/SE (SDFHx1_ASAP7_75t_R)  886.46 2602.64 -1716.17 (VIOLATED)
+    g_tile[4].u_tile/scan_in[1] (are_tile) 10968.72 6923.37 4045.35 (MET)
+
+The ring chain's crossing reads -1,716.17 ps there, as with the mode's own
+SDC and the helper. The misses on the functional ports are the top's open
+slack.
 
 The top's whole sign-off was not run on run 47, so the top's rows in
 signoff/pending still give run 40's figures. The picture in

@@ -86,7 +86,7 @@ finding R15 at FF and not at SS (runs/top_clock_tree.rst).
 signoff/pending lists the open checks of both levels.
 `make handoff` collects the hand-off views of both levels; its SDCs now
 stand alone, one for each mode and corner, written from the final database
-(run 45's tile; the top's wait for a final stage).
+(run 45's tile and run 47's top).
 Flat timing across the hierarchy (`make flat-timing`) last ran on run 40
 with run 36's tile: in func mode it reads setup 18.3 ps and hold 34.1 ps
 worse than the top's own report at SS and equal at FF, and the tiles'
