@@ -204,8 +204,10 @@ until that ECO has run, it collects them from the routed databases.
        port: it is the budget plus the routed block's clock arrival at a
        reference register near the mean, its late arrival for ``-max`` and
        its early arrival for ``-min``, at that file's corner; an output
-       delay takes the arrival off instead. The header of each file names
-       the register and the arrivals.
+       delay takes the arrival off instead. The register is chosen among
+       all of the block's registers, those behind clock gates too, so that
+       both modes of a corner count from the same register. The header of
+       each file names the register and the arrivals.
 
 The residual macro has a Liberty model at the typical corner only. Timing
 through the macros at the slow and fast corners, and any figure that rests on
