@@ -499,6 +499,16 @@ the stage that measures them.
      - not run
      - not recorded
      - :doc:`scan_enable`
+   * - 49
+     - are_tile
+     - from the RTL by ``make are_tile`` at commit a889647, scan enable in the repair stages' hold repair, through the ECO, final stage, GDS and views, and its whole sign-off
+     - -10.5 placed, -29.0 after the tree, +4.9 final; sign-off +4.3
+     - -101.6 placed, 0 final
+     - +12.4 SS, +0.8 FF final; sign-off +1.2 FF; scan enable +27.7 SS, +10.8 FF
+     - 0
+     - 0 router violations after 10 passes (17,308 after the first); SIGNOFF PASS
+     - 6,525.8
+     - :doc:`scan_enable`, runs/signoff.csv
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

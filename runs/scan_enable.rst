@@ -1,7 +1,7 @@
 Scan enable in the shift mode, and hand-off constraints
 =======================================================
 
-Runs 45 to 48, on a new machine whose build cache was empty, with
+Runs 45 to 49, on a new machine whose build cache was empty at first, with
 ``make ... THREADS=4 are_tile_ROUTE_THREADS=12 are_top_ROUTE_THREADS=12``.
 
 * Run 45: the tile from its RTL by ``make are_tile`` (synthesis to views),
@@ -14,6 +14,9 @@ Runs 45 to 48, on a new machine whose build cache was empty, with
   tree, on run 45's placed and tree-stage views.
 * Run 48 (scratch): the top's placement stage with the tree of commit
   88166a7, which gives the ring clock's flops a branch of their own.
+* Run 49: the tile from its RTL by ``make are_tile``, with scan enable in
+  its repair stages, and its whole sign-off (SIGNOFF PASS).
+* Run 47's whole sign-off, on its final database with run 45's tile.
 
 Scan enable before the change
 -----------------------------
@@ -314,3 +317,112 @@ slack.
 The top's whole sign-off was not run on run 47, so the top's rows in
 signoff/pending still give run 40's figures. The picture in
 doc/images/are_top_route.png is run 47's routed top.
+
+Run 49
+------
+
+``make are_tile THREADS=4 are_tile_ROUTE_THREADS=12`` rebuilt the tile from
+its RTL at commit a889647, whose repair stages give scan enable the shift
+mode's delays (``time_scan_enable`` in flow/corners.tcl), beside the top's
+sign-off of run 47. Synthesis (36,960 cells), placement (-10.5 ps, TNS
+-101.6 ps) and the tree's setup (-29.0 ps) gave run 45's figures. The tree
+stage's hold repair inserted 3,560 buffers (run 45: 3,555) and left hold
++11.4 ps at SS and +3.3 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 45
+     - run 49
+   * - route stage, hold buffers after global route
+     -
+     - 425
+   * - detailed passes and violations
+     - 16 passes, 17,675 after the first, 0 at the end
+     - 10 passes (17,308, 3,602, 3,370, 435, 168, 80, 58, 58, 15, 0)
+   * - route stage time
+     - 2 h 28 min
+     - 1 h 57 min
+   * - ECO swaps
+     - 55
+     - 33
+   * - final stage, extracted: setup at SS, hold at SS and FF
+     - +2.2 ps, +9.7 ps, +0.4 ps
+     - +4.9 ps, +12.4 ps, +0.8 ps
+   * - cells (RVT, LVT, SLVT)
+     - 43,912 (39,615, 4,286, 11)
+     - 43,913 (39,692, 4,209, 12)
+
+``scripts/scan_enable_report.tcl`` on run 49's final database with its
+parasitics, shift mode (``LEVEL=are_tile MODE=shift CORNER=SS
+SPEF=build/are_tile/6_final.spef``, and FF)::
+
+    SS: setup +7,382.47 ps (u_inq.gen_port[7].gen_entry[1].entry[52]_reg/SE),
+        hold +27.74 ps (gen_lane[0].u_lane.t1_residual[2]_reg/SE)
+        scan_enable_report: 7170 scan enable pins; with a setup slack 7170 (0 below 0), with a hold slack 7170 (0 below 0)
+    FF: setup +8,071.85 ps, hold +10.78 ps (gen_lane[0].u_lane.t6_residual_top[2]_reg/SE,
+        behind the hold buffer hold5499 that the repair put after the port buffer)
+        scan_enable_report: 7170 scan enable pins; with a setup slack 7170 (0 below 0), with a hold slack 7170 (0 below 0)
+
+The pins that missed hold in run 45 (-12.8 ps at FF) now have buffers of
+their own between them and the port buffer.
+
+Slack alone first (``signoff run signoff/are_tile.toml --only slack --out
+build/signoff/tile49_slack -j 2``, 214 s) passed every item, with the old
+are_tile:slack row still in signoff/pending, so that the run failed only on
+that row (``nothing fails under the pending row are_tile:slack: remove the
+row``). Setup +4.3 ps at SS (``ctb_data[424]`` to a queue entry); hold
++11.9 ps at SS (``tile_id[2]``, run 45: +11.5 ps) and +1.2 ps at FF (a scan
+path, ``u_exp_max.all_exponents[63]_reg`` to ``t0_exponent[43]_reg/SI`` in
+lane 2; ``tile_id[2]`` +1.3 ps there, run 45: -0.074 ps); scan enable's setup
++7,377.8 ps at SS and +8,071.0 ps at FF, and no scan enable pin among the
+hold minima. The row was taken out before the whole sign-off.
+
+Whole sign-off: ``signoff run signoff/are_tile.toml -j 2 --record`` (56 min,
+beside the top's sign-off) ended::
+
+    SIGNOFF PASS are_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    figures: ... power_mw=21.988 period_ns=1 setup_slack_ns=0.004284 hold_slack_ns=0.001153 timed_endpoints=36292 ...
+
+Routing (0 violations, 0 shorts, 0 of 44,547 nets open), lvs, drc (258
+rules, no marker) and electrical (worst slew 316.8 ps against 320 ps) pass;
+IR drop 0.30% on VDD and 0.26% on VSS (limit 0.75%); clock slew at TT
+58.9 ps against 60 ps; port-register skew 32.3 ps at SS (limit 50 ps);
+power 22.0 mW on the workload at TT. The hold margin at FF is 1.2 ps, on a
+scan path, below the 4 to 6 ps that flat timing took from a tile's hold in
+run 40; flat timing has not been run on run 49.
+
+Hand-off SDCs of run 49, ``make are_tile-handoff-sdc THREADS=4
+are_tile_ROUTE_THREADS=12``, each read by ``sta`` alone with the install's
+folder hidden::
+
+    handoff_read: read_sdc of build/are_tile/handoff_sdc/are_tile_func_ss.sdc read to its end
+    u_inq.gen_port[6].gen_entry[2].entry[40]_reg/D (SDFHx1_ASAP7_75t_R) 1297.42 1293.14    4.28 (MET)
+    gen_lane[0].u_lane.tile_id[2]_reg/D (SDFHx1_ASAP7_75t_R)  415.24  427.11   11.87 (MET)
+
+    handoff_read: read_sdc of build/are_tile/handoff_sdc/are_tile_func_ff.sdc read to its end
+    gen_lane[0].u_lane.tile_id[2]_reg/D (SDFHx1_ASAP7_75t_R)  221.75  223.02    1.27 (MET)
+
+The port setup at SS (+4.28 ps) and the port hold of ``tile_id[2]``
+(+11.87 ps at SS) equal the sign-off's. The first shift SDCs of run 49 did
+not: read alone, the shift SDC at SS gave ``tile_id[2]`` a hold slack of
++17.47 ps against the sign-off's +11.87 ps. With ``test_mode`` held at 1,
+OpenSTA passes no clock through the clock gates, so the helper had chosen
+the shift mode's reference among the ungated registers alone
+(``u_ctrl.lane_format[5]_reg``, early arrival 368.6 ps), while the sign-off
+chose the functional mode's register (``gen_lane[0].u_lane.t2_significand[50]_reg``,
+363.0 ps). ``flow/handoff_sdc.tcl`` now chooses each clock's reference again
+with the ports held at 1 set free (commit f00f69b); the shift SDCs of each
+corner then name the functional mode's register, and read alone::
+
+    handoff_read: read_sdc of build/are_tile/handoff_sdc/are_tile_shift_ss.sdc read to its end
+    u_inq.read_select[38]_reg/SE (SDFHx1_ASAP7_75t_R) 10297.19 2740.16 7557.03 (MET)
+    gen_lane[0].u_lane.tile_id[2]_reg/D (SDFHx1_ASAP7_75t_R)  415.24  427.11   11.87 (MET)
+    Warning: There are 10688 unconstrained endpoints.
+
+The 10,688 unconstrained endpoints are the registers behind the clock gates,
+which ``test_mode`` at 1 stops in OpenSTA alone; the worst scan enable setup
+there (+7,557.0 ps) is therefore that of the ungated registers, and the
+sign-off's +7,377.8 ps, which includes the gated ones, is the figure of the
+mode.

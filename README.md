@@ -12,7 +12,7 @@ L-shaped control top `are_top`, with 16 residual SRAMs.
 The picture is the routed top of run 47 (`make build/are_top/6_final.png`):
 16 tiles as abstracts, the top's wires over and between them after five
 detailed passes, and the north-east quarter notched out. The placed top of
-run 10 is in doc/images/are_top_place.png, the routed tile of run 45 in
+run 10 is in doc/images/are_top_place.png, the routed tile of run 49 in
 doc/images/are_tile_route.png.
 
 ## Targets and results
@@ -37,10 +37,10 @@ doc/images/are_tile_route.png.
 | flat timing across the hierarchy | setup and hold met, and the difference from the top's own slack written down | run 40 with run 36's tile, each tile on its own parasitics: func SS setup -453.7 ps and hold -298.8 ps (the top's own report -435.4 and -264.7), FF setup +90.7 ps and hold -165.1 ps (equal); registers inside the tiles: hold -22.6 ps at SS and -83.3 ps at FF on paths from the top, against +0.3 ps in the tile's own sign-off; shift mode leaves the gated registers untimed flat | `make flat-timing`, runs/top_route.rst |
 | coverage of the bench | 90% of lines and branches | 99.6% of lines (464 of 466), 97.9% of branches (232 of 237), with the flush probes of the formats test | `signoff run signoff/are_top.toml --only bench,coverage,mutants`, runs/mutants.rst |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
-| static IR drop | 0.75% tile, 2.25% top | tile: 0.35% on VDD and 0.26% on VSS (run 45); top, run 40: 2.62% on VDD at the west edge and 3.65% on VSS along the south edge, where the VSS bumps start 42 um in: not met. Run 44 (scratch, M8 at 3.2 um and M9 at 8.0 um): VDD 2.31%, over the limit only at the feed band's waypoints; VSS not measured | `signoff run signoff/are_top.toml --record`, runs/top_route.rst |
-| tile route | no router violations | run 45, the tile rebuilt from its RTL: 0 after 16 passes (run 36: 5); its ECO (55 swaps) and final stage: WNS +2.2 ps at SS on the extracted wires, hold +0.4 ps at FF | runs/scan_enable.rst, runs/tile_second_route.rst |
-| scan enable in the shift mode, SS and FF | setup and hold met at every scan enable pin of both levels | tile, run 45 sign-off: setup met, hold -10.5 ps at SS and -12.8 ps at FF on 3 to 4 pins beside the port buffer (the repair stages now time scan enable; not rebuilt); top, run 47's final database: setup +6,387.3 ps and hold +214.0 ps at SS, +104.4 ps at FF at the core flops and tiles; the ring chain's 147 flops, a crossing, -1,716.2 ps against the 1 ns bound at SS, 1,323.7 ps of it the reference register's clock arrival that the port delay carries: not met | runs/scan_enable.rst, `scripts/scan_enable_report.tcl` |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 45, whole sign-off: SIGNOFF FAIL, 25 checks pass, routing, drc and lvs among them, setup +4.1 ps; slack fails on hold, -0.074 ps at FF in func mode on a port net and -12.8 ps at FF in shift mode on scan enable pins, both now in signoff/pending; top, run 40, whole sign-off: pass: lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, placement, mutants, grid, crossings, power, parasitics, corners, macros; lvs 1,492 shorts; slack -435.4 ps setup and -264.7 ps hold at SS, hold -165.1 ps at FF; electrical 2,164 pins over the slew limit at SS; ir 2.62% on VDD and 3.65% on VSS; clocks 234.1 ps of port-register skew at SS; drc 4,339 markers in 24 judged rules on 990 of 4,950 windows; all in signoff/pending. routing 26,003 markers in 40 of 44 rules. The run ended SIGNOFF FAIL, since its pending rows were added after it started (5 h 30 min at -j 3). | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/tile_second_route.rst, runs/top_route.rst |
+| static IR drop | 0.75% tile, 2.25% top | tile: 0.30% on VDD and 0.26% on VSS (run 49); top, run 40: 2.62% on VDD at the west edge and 3.65% on VSS along the south edge, where the VSS bumps start 42 um in: not met. Run 44 (scratch, M8 at 3.2 um and M9 at 8.0 um): VDD 2.31%, over the limit only at the feed band's waypoints; VSS not measured | `signoff run signoff/are_top.toml --record`, runs/top_route.rst |
+| tile route | no router violations | run 49, the tile rebuilt from its RTL with scan enable in its hold repair: 0 after 10 passes; its ECO (33 swaps) and final stage: WNS +4.9 ps at SS on the extracted wires, hold +0.8 ps at FF | runs/scan_enable.rst |
+| scan enable in the shift mode, SS and FF | setup and hold met at every scan enable pin of both levels | tile, run 49 sign-off: met, setup +7,377.8 ps at SS; hold +27.7 ps at SS and +10.8 ps at FF on the final database; top, run 47's final database: setup +6,387.3 ps and hold +214.0 ps at SS, +104.4 ps at FF at the core flops and tiles; the ring chain's 147 flops, a crossing, -1,716.2 ps against the 1 ns bound at SS, 1,323.7 ps of it the reference register's clock arrival that the port delay carries: not met | runs/scan_enable.rst, `scripts/scan_enable_report.tcl` |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 49, whole sign-off: SIGNOFF PASS, 26 checks pass, setup +4.3 ps at SS, hold +1.2 ps at FF; top, run 40, whole sign-off: SIGNOFF FAIL on lvs, slack, electrical, ir, clocks, drc and routing, each in signoff/pending; the whole sign-off of run 47 had not ended at this commit | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/scan_enable.rst |
 
 ## State
 
@@ -60,38 +60,32 @@ pass). Each of these checks fails on a bad input (`make checks-negative`,
 runs/own_checks.rst). The early sign-off runs of the placed tile and of the
 top's synthesised netlist pass.
 
-Open: sign-off at both levels. On a new machine the tile was built again
-from its RTL (run 45): its route ended with no violations after 16 passes,
-and its whole sign-off passes routing, drc and lvs with 25 checks, setup
-+4.1 ps, but fails slack on two hold misses, -0.074 ps at FF in func mode
-on a port net kept from repair and -12.8 ps at FF in shift mode on scan
-enable pins beside the port buffer (runs/scan_enable.rst). The shift mode
-now times scan enable at both levels, and the repair stages give it the
-shift mode's delays, which cleared those pins on a scratch tree stage; the
-tile has not been routed again with it. The top was built again with a
-scan enable tree (run 47): placement -5.7 ps, tree stage -151.6 ps setup
-and -176.7 ps hold at FF, global route overflow 6,556, and its five-pass
-route left 3,288 router violations after five passes, 3,235 of them in the
-input band's first rows at the spine's foot (x 401 to 450 um, y 4 to
-13 um). Its final stage reads setup -356.5 ps and hold -214.8 ps at SS and
--225.6 ps at FF on the extracted wires. Its whole sign-off was not run; the
-last one is run 40's (one detailed pass, 32,691 router violations), which
-fails lvs, slack, electrical, ir, clocks, drc and routing, each with a row
-in signoff/pending (runs/top_route.rst). In shift mode the ring chain's
+Signed off: the tile. Run 49 built it from its RTL with scan enable in
+its repair stages' hold repair; its route ended with no violations after
+10 passes, and its whole sign-off gives SIGNOFF PASS with 26 checks: setup
++4.3 ps at SS, hold +1.2 ps at FF, scan enable met in the shift mode at
+every pin, IR drop 0.30%, power 22.0 mW (runs/scan_enable.rst).
+
+Open: the top. Run 47 (placed before the ring clock's branch of the scan
+enable tree) left 3,288 router violations after five passes, 3,235 of them
+in the input band's first rows at the spine's foot (x 401 to 450 um, y 4
+to 13 um); its final stage reads setup -356.5 ps and hold -214.8 ps at SS
+and -225.6 ps at FF on the extracted wires. In shift mode the ring chain's
 147 flops take scan enable as a crossing under the 1 ns bound, which counts
 the reference register's clock arrival that the port delay carries, so no
 layout of the top meets it while the core clock's insertion delay is above
-1 ns (-1,716.2 ps at SS on run 47's final database). The top's tree meets review
-finding R15 at FF and not at SS (runs/top_clock_tree.rst).
-signoff/pending lists the open checks of both levels.
-`make handoff` collects the hand-off views of both levels; its SDCs now
-stand alone, one for each mode and corner, written from the final database
-(run 45's tile and run 47's top).
+1 ns (-1,713.4 ps at SS). signoff/pending lists the open checks. The top's
+tree meets review finding R15 at FF and not at SS
+(runs/top_clock_tree.rst).
+`make handoff` collects the hand-off views of both levels; its SDCs stand
+alone, one for each mode and corner, written from the final database (run
+49's tile and run 47's top).
 Flat timing across the hierarchy (`make flat-timing`) last ran on run 40
 with run 36's tile: in func mode it reads setup 18.3 ps and hold 34.1 ps
 worse than the top's own report at SS and equal at FF, and the tiles'
 registers miss hold by up to 83.3 ps at FF on paths from the top
-(runs/top_route.rst). The recovery ECO and the leakage report are not run.
+(runs/top_route.rst); it has not been run with run 49's tile, whose hold
+margin at FF is 1.2 ps. The recovery ECO and the leakage report are not run.
 The design is not signed off.
 
 RTL freeze is declared at this commit for the RTL of commit f8f37d5, the last RTL change, from which both routed levels were built and on which each has now run its whole sign-off once (tile run 36: die 122.742 x 82.35 um, 10,107.8 um2, cell area 6,490.6 um2; top run 40: die area 485,070 um2 in a 985.0 x 492.5 um box, own cell area 14,632 um2). Coverage runs in CI, and from here on an RTL change needs a reason from a report, a review finding or a failing test. The figures of runs 36 and 40 come from the flow at commit 4f02829.
