@@ -426,3 +426,69 @@ which ``test_mode`` at 1 stops in OpenSTA alone; the worst scan enable setup
 there (+7,557.0 ps) is therefore that of the ungated registers, and the
 sign-off's +7,377.8 ps, which includes the gated ones, is the figure of the
 mode.
+
+Run 47, the top's whole sign-off
+--------------------------------
+
+``signoff run signoff/are_top.toml -j 4 --record`` ran on run 47's final
+database, from a clone of commit a889647 with its own build folder that held
+copies of run 47's top and run 45's tile (the views that run 47 was routed
+and finished on), so that run 49's tile build could not change its inputs.
+The top's GDS was streamed first by the GDS rule's own command
+(``flow/gds.py``, one minute). The top's pending rows were those of run 40.
+The checks that had ended when this was written::
+
+    PASS  lock, size, design, structure, equiv, coverage, rtl, bench, gatesim,
+          crossings, mutants, placement, grid, parasitics, corners, power
+    OPEN  lvs          6 of 7 items passed: 205 shorts (run 40: 1,492)
+    OPEN  electrical   7 of 13 items passed: slew over 320 ps on 4,318 pins at SS
+    OPEN  slack        22 of 36 items passed
+    OPEN  drc          3 of 16 items passed (the deck on 990 of 4,950 windows)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 40
+     - run 47
+   * - setup, func, SS
+     - -435.4 ps, 1,851 endpoints
+     - -356.6 ps, 1,462 of 44,730 (104.8 ns), ``cfg_seed[0]_reg`` to tile 13
+   * - setup, func, TT and FF
+     - -65.5 ps on 9; met
+     - -144.5 ps on 23; -27.8 ps on 1
+   * - output setup, SS
+     - -80.4 ps, ``scan_out[19]``
+     - -257.0 ps, ``scan_out[19]`` from tile 4's chain 3
+   * - hold, SS, TT, FF (both modes)
+     - -264.7, -203.5, -165.1 ps
+     - -214.8, -224.9, -225.7 ps (1,496, 2,226 and 3,134 endpoints in func)
+   * - scan enable to the ring chain, shift, SS, TT, FF
+     -
+     - -1,713.4, -1,185.5, -862.0 ps (147 endpoints each)
+   * - slew over 320 ps, SS, TT, FF
+     - 2,164, 893, 782 pins
+     - 4,318, 2,763, 3,009 pins, worst 1.051 ns at SS
+   * - shorts (lvs)
+     - 1,492
+     - 205
+   * - judged DRC markers
+     - 4,339 in 24 rules
+     - 474 in the 12 rules that the log lists, and one more rule, 13 in all
+
+In shift mode the only setup misses are the ring chain's 147 flops; every
+other scan enable pin meets setup and hold. The ring chain's crossing reads
+-1,713.4 ps at SS, 2.8 ps better than with the flow's own reading
+(-1,716.2 ps), whose reference register had been chosen among the ungated
+registers; the sign-off's reference at SS is
+``u_result_out.g_west[12].word[19]_reg``, late arrival 1,321.0 ps. Read
+alone, run 47's new shift SDC at SS gives the same -1,713.45 ps::
+
+    handoff_read: read_sdc of build/are_top/handoff_sdc/are_top_shift_ss.sdc read to its end
+    u_ring.frame_valid_reg/SE (SDFHx1_ASAP7_75t_R)  886.46 2599.91 -1713.45 (VIOLATED)
+
+The slew misses are on the same registers as in run 40: the result mid-way
+registers of column 10 and the feed registers of tiles 10 and 13; their
+wires have not been read on run 47. All 474 listed DRC markers lie between
+x 406 and 454 um and y 4 and 13 um, the spine's foot, where the router left
+3,235 of its 3,288 violations.
