@@ -488,7 +488,9 @@ alone, run 47's new shift SDC at SS gives the same -1,713.45 ps::
     u_ring.frame_valid_reg/SE (SDFHx1_ASAP7_75t_R)  886.46 2599.91 -1713.45 (VIOLATED)
 
 The slew misses are on the same registers as in run 40: the result mid-way
-registers of column 10 and the feed registers of tiles 10 and 13; their
-wires have not been read on run 47. All 474 listed DRC markers lie between
+registers of column 10 and the feed registers of tiles 10 and 13. In run
+47's final netlist the worst pin's net, ``tile_res_data[674]``, runs from
+tile 10's ``res_data[34]`` pin to the register with no buffer between; its
+wire has not been read. All 474 listed DRC markers lie between
 x 406 and 454 um and y 4 and 13 um, the spine's foot, where the router left
 3,235 of its 3,288 violations.
