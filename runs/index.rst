@@ -509,6 +509,16 @@ the stage that measures them.
      - 0 router violations after 10 passes (17,308 after the first); SIGNOFF PASS
      - 6,525.8
      - :doc:`scan_enable`, runs/signoff.csv
+   * - 50
+     - are_top
+     - whole sign-off of run 47 with ``--record``, from a clone with copies of run 47's top and run 45's tile
+     - -356.6 func SS
+     - -104,800 func SS
+     - -214.8 SS, -225.7 FF; scan enable to the ring chain -1,713.4 SS (crossing)
+     - not run
+     - 205 shorts (lvs); 13 judged DRC rules at the spine's foot; routing, ir and clocks not ended when recorded
+     - not recorded
+     - :doc:`scan_enable`
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

@@ -1,7 +1,7 @@
 Scan enable in the shift mode, and hand-off constraints
 =======================================================
 
-Runs 45 to 49, on a new machine whose build cache was empty at first, with
+Runs 45 to 50, on a new machine whose build cache was empty at first, with
 ``make ... THREADS=4 are_tile_ROUTE_THREADS=12 are_top_ROUTE_THREADS=12``.
 
 * Run 45: the tile from its RTL by ``make are_tile`` (synthesis to views),
@@ -16,7 +16,8 @@ Runs 45 to 49, on a new machine whose build cache was empty at first, with
   88166a7, which gives the ring clock's flops a branch of their own.
 * Run 49: the tile from its RTL by ``make are_tile``, with scan enable in
   its repair stages, and its whole sign-off (SIGNOFF PASS).
-* Run 47's whole sign-off, on its final database with run 45's tile.
+* Run 50: the whole sign-off of run 47's top, on its final database with
+  run 45's tile.
 
 Scan enable before the change
 -----------------------------
@@ -145,8 +146,10 @@ mode's SDC: on run 45's placed tile (``issue`` in, ``res_valid`` out, both
 modes) and on run 47's tree database in a session with the install hidden
 (12 port slacks each in func and shift, ``ctb0_valid``, ``res_credit``,
 ``ring_in_valid`` in and ``res_valid``, ``ctb0_credit``, ``ring_out_valid``
-out, all equal). The SDCs of both levels' final databases are under
-`Run 45`_ and `Run 47`_.
+out, all equal). Both readings chose the reference in OpenSTA, which in
+the shift mode differs from the sign-off's choice (see `Run 49`_). The SDCs
+of both levels' final databases are under `Run 45`_, `Run 47`_ and
+`Run 49`_.
 
 Run 45
 ------
@@ -427,8 +430,8 @@ there (+7,557.0 ps) is therefore that of the ungated registers, and the
 sign-off's +7,377.8 ps, which includes the gated ones, is the figure of the
 mode.
 
-Run 47, the top's whole sign-off
---------------------------------
+Run 50, the whole sign-off of run 47's top
+------------------------------------------
 
 ``signoff run signoff/are_top.toml -j 4 --record`` ran on run 47's final
 database, from a clone of commit a889647 with its own build folder that held

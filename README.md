@@ -39,8 +39,8 @@ doc/images/are_tile_route.png.
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: 0.30% on VDD and 0.26% on VSS (run 49); top, run 40: 2.62% on VDD at the west edge and 3.65% on VSS along the south edge, where the VSS bumps start 42 um in: not met. Run 44 (scratch, M8 at 3.2 um and M9 at 8.0 um): VDD 2.31%, over the limit only at the feed band's waypoints; VSS not measured | `signoff run signoff/are_top.toml --record`, runs/top_route.rst |
 | tile route | no router violations | run 49, the tile rebuilt from its RTL with scan enable in its hold repair: 0 after 10 passes; its ECO (33 swaps) and final stage: WNS +4.9 ps at SS on the extracted wires, hold +0.8 ps at FF | runs/scan_enable.rst |
-| scan enable in the shift mode, SS and FF | setup and hold met at every scan enable pin of both levels | tile, run 49 sign-off: met, setup +7,377.8 ps at SS; hold +27.7 ps at SS and +10.8 ps at FF on the final database; top, run 47's final database: setup +6,387.3 ps and hold +214.0 ps at SS, +104.4 ps at FF at the core flops and tiles; the ring chain's 147 flops, a crossing, -1,713.4 ps against the 1 ns bound at SS and -862.0 ps at FF in run 47's sign-off, 1,321.0 ps of it at SS the reference register's clock arrival that the port delay carries: not met | runs/scan_enable.rst, `scripts/scan_enable_report.tcl` |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 49, whole sign-off: SIGNOFF PASS, 26 checks pass, setup +4.3 ps at SS, hold +1.2 ps at FF; top, run 47, whole sign-off, not ended at this commit: 16 checks pass; lvs (205 shorts), slack (-356.6 ps setup and -214.8 ps hold at SS, the ring chain's scan enable crossing -1,713.4 ps), electrical (4,318 pins over the slew limit at SS) and drc (13 judged rules at the spine's foot) are open, each in signoff/pending; routing, ir and clocks had not ended, and their rows keep run 40's figures | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/scan_enable.rst |
+| scan enable in the shift mode, SS and FF | setup and hold met at every scan enable pin of both levels | tile, run 49 sign-off: met, setup +7,377.8 ps at SS; hold +27.7 ps at SS and +10.8 ps at FF on the final database; top, run 47's final database: setup +6,387.3 ps and hold +214.0 ps at SS, +104.4 ps at FF at the core flops and tiles; the ring chain's 147 flops, a crossing, -1,713.4 ps against the 1 ns bound at SS and -862.0 ps at FF in run 50's sign-off, 1,321.0 ps of it at SS the reference register's clock arrival that the port delay carries: not met | runs/scan_enable.rst, `scripts/scan_enable_report.tcl` |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 49, whole sign-off: SIGNOFF PASS, 26 checks pass, setup +4.3 ps at SS, hold +1.2 ps at FF; top, run 50, the whole sign-off of run 47, not ended at this commit: 16 checks pass; lvs (205 shorts), slack (-356.6 ps setup and -214.8 ps hold at SS, the ring chain's scan enable crossing -1,713.4 ps), electrical (4,318 pins over the slew limit at SS) and drc (13 judged rules at the spine's foot) are open, each in signoff/pending; routing, ir and clocks had not ended, and their rows keep run 40's figures | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/scan_enable.rst |
 
 ## State
 
