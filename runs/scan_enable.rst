@@ -497,3 +497,50 @@ tile 10's ``res_data[34]`` pin to the register with no buffer between; its
 wire has not been read. All 474 listed DRC markers lie between
 x 406 and 454 um and y 4 and 13 um, the spine's foot, where the router left
 3,235 of its 3,288 violations.
+
+Flat timing with run 49's tile
+------------------------------
+
+``make flat-timing THREADS=4 FLAT_OUT=build/flat49`` read run 47's top and
+run 49's tile, each tile instance on the tile's own parasitics. Run 47 was
+routed and finished on run 45's tile views, so this pairs a top with a tile
+built after it; it is the pair that ``make handoff`` now collects. Every
+loaded net was annotated (59 unloaded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (TNS)
+     - hold WNS (TNS)
+     - registers inside the tiles
+   * - func, SS
+     - -644.2 ps (-138,160 ps)
+     - -211.4 ps (-88,986 ps)
+     - setup -644.2 ps, hold +8.4 ps
+   * - func, FF
+     - -236.7 ps (-650 ps)
+     - -225.6 ps (-142,910 ps)
+     - setup -236.7 ps, hold -48.9 ps
+   * - shift, SS
+     - -1,711.2 ps (-246,682 ps)
+     - -166.7 ps
+     - setup +3,404.5 ps, hold +22.0 ps
+   * - shift, FF
+     - -857.6 ps
+     - -120.9 ps
+     - setup +3,818.9 ps, hold -26.3 ps
+
+The worst setup path at both corners is the sign-off's worst at the top:
+``cfg_seed[0]_reg`` through a BUFx24 with nine loads (187.5 fF) to tile 13's
+``cfg_seed[0]`` and on to ``gen_lane[0].u_lane.seed[0]_reg``. Flat, the
+step from the BUFx24's output to the output of the tile's port buffer
+``input2002`` (the wire to the buffer's input and the buffer) takes
+864.8 ps at FF, and the path reads 288 ps worse at SS than the top's
+sign-off on the tile's timing view (-356.6 ps). The wire has not been read,
+and why the view gives so much less has not been found. The tiles' registers miss hold by up to 48.9 ps at FF in func mode
+on paths that enter from the top (run 40 with run 36's tile: 83.3 ps). The
+tile's own sign-off, with 1.2 ps of hold at FF, does not see this. In shift
+mode the setup misses are the ring chain's scan enable crossing (-1,711.2 ps
+at SS), and 176,212 endpoints stay unconstrained, the gated registers behind
+the test enable, as in run 40.
