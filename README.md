@@ -88,7 +88,7 @@ which the tile's own sign-off (+1.2 ps) does not see (runs/scan_enable.rst).
 The recovery ECO and the leakage report are not run.
 The design is not signed off.
 
-RTL freeze is declared at this commit for the RTL of commit f8f37d5, the last RTL change, from which both routed levels were built and on which each has now run its whole sign-off once (tile run 36: die 122.742 x 82.35 um, 10,107.8 um2, cell area 6,490.6 um2; top run 40: die area 485,070 um2 in a 985.0 x 492.5 um box, own cell area 14,632 um2). Coverage runs in CI, and from here on an RTL change needs a reason from a report, a review finding or a failing test. The figures of runs 36 and 40 come from the flow at commit 4f02829.
+The RTL is frozen at commit f8f37d5, the last RTL change, from which both routed levels were built: the signed-off tile of run 49 (die 122.742 x 82.35 um, 10,107.8 um2, cell area 6,490.6 um2) and the top of run 47 (die area 485,070 um2 in a 985.0 x 492.5 um box, own cell area 14,632 um2 in run 40). Coverage runs in CI, and from here on an RTL change needs a reason from a report, a review finding or a failing test.
 doc/design_review.rst lists each review finding with the run that covers
 it.
 
