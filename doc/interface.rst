@@ -600,7 +600,7 @@ through at most a queue write enable, except ``clk``, ``scan_en``,
      - in
      - 1
      - west
-     - loads ``cfg_seed`` into lane ``cfg_lane``'s LFSR
+     - loads ``cfg_seed`` into lane ``cfg_lane``'s LFSR at the edge after the one that registers it
    * - ``cfg_lane``
      - in
      - 2
