@@ -192,7 +192,12 @@ until that ECO has run, it collects them from the routed databases.
        straps, so that the top routes over it on M6 and M7
    * - Liberty
      - timing model extracted from the routed database, one file for each
-       corner, no power
+       corner, no power. Each input port's setup and hold is one number,
+       taken with an ideal edge at the port, so it leaves out what a slow
+       edge adds in the tile's port buffer: about 57 ps of setup at SS for
+       a BUFx2 port buffer into 6 fF at the 320 ps slew limit. A level that places the tile keeps its
+       tile pins within the slew limit and allows that margin, or times
+       the tile flat from its netlist and parasitics (``make flat-timing``)
    * - netlist
      - Verilog after the ECO
    * - SPEF

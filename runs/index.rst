@@ -519,6 +519,16 @@ the stage that measures them.
      - 205 shorts (lvs); 13 judged DRC rules at the spine's foot; routing, ir and clocks not ended when recorded
      - not recorded
      - :doc:`scan_enable`
+   * - 51
+     - are_top
+     - flat timing of run 47's top with run 49's tile, each tile on its own netlist and parasitics (``make flat-timing``), and its two func sessions again with the worst path into a tile written out
+     - -644.2 func SS, -236.7 func FF
+     - -138,160 func SS
+     - -211.4 SS, -225.6 FF; tile registers -48.9 FF from the top
+     - not run
+     - not run
+     - not recorded
+     - :doc:`scan_enable`
 
 The project's own checks, each run once on a bad input, are recorded in
 :doc:`own_checks`.

@@ -1,7 +1,7 @@
 Scan enable in the shift mode, and hand-off constraints
 =======================================================
 
-Runs 45 to 50, on a new machine whose build cache was empty at first, with
+Runs 45 to 51, on a new machine whose build cache was empty at first, with
 ``make ... THREADS=4 are_tile_ROUTE_THREADS=12 are_top_ROUTE_THREADS=12``.
 
 * Run 45: the tile from its RTL by ``make are_tile`` (synthesis to views),
@@ -18,6 +18,7 @@ Runs 45 to 50, on a new machine whose build cache was empty at first, with
   its repair stages, and its whole sign-off (SIGNOFF PASS).
 * Run 50: the whole sign-off of run 47's top, on its final database with
   run 45's tile.
+* Run 51: flat timing of run 47's top with run 49's tile.
 
 Scan enable before the change
 -----------------------------
@@ -498,8 +499,8 @@ wire has not been read. All 474 listed DRC markers lie between
 x 406 and 454 um and y 4 and 13 um, the spine's foot, where the router left
 3,235 of its 3,288 violations.
 
-Flat timing with run 49's tile
-------------------------------
+Run 51, flat timing with run 49's tile
+--------------------------------------
 
 ``make flat-timing THREADS=4 FLAT_OUT=build/flat49`` read run 47's top and
 run 49's tile, each tile instance on the tile's own parasitics. Run 47 was
@@ -534,13 +535,40 @@ loaded net was annotated (59 unloaded).
 The worst setup path at both corners is the sign-off's worst at the top:
 ``cfg_seed[0]_reg`` through a BUFx24 with nine loads (187.5 fF) to tile 13's
 ``cfg_seed[0]`` and on to ``gen_lane[0].u_lane.seed[0]_reg``. Flat, the
-step from the BUFx24's output to the output of the tile's port buffer
-``input2002`` (the wire to the buffer's input and the buffer) takes
-864.8 ps at FF, and the path reads 288 ps worse at SS than the top's
-sign-off on the tile's timing view (-356.6 ps). The wire has not been read,
-and why the view gives so much less has not been found. The tiles' registers miss hold by up to 48.9 ps at FF in func mode
-on paths that enter from the top (run 40 with run 36's tile: 83.3 ps). The
-tile's own sign-off, with 1.2 ps of hold at FF, does not see this. In shift
+path reads 288 ps worse at SS than the top's sign-off on the tile's timing
+view (-356.6 ps). A second pass of the same two func sessions
+(``make flat-timing-func_ff flat-timing-func_ss THREADS=4
+FLAT_OUT=build/flat49b``, the same figures), with ``scripts/flat_timing.tcl``
+now writing the worst path into each tile with the slew at every input pin
+(``func_ss.tile_paths.txt``), shows where the difference lies::
+
+    Cap    Slew   Delay    Time   Description
+              124.47   38.16 1527.70 ^ max_cap19819/A (BUFx24_ASAP7_75t_L)
+  186.88   39.41   59.28 1586.98 ^ max_cap19819/Y (BUFx24_ASAP7_75t_L)
+             1977.48  657.68 2244.66 ^ g_tile[13].u_tile/input2002/A (BUFx2_ASAP7_75t_R)
+    6.31   95.20  323.08 2567.75 ^ g_tile[13].u_tile/input2002/Y (BUFx2_ASAP7_75t_R)
+
+The top's wire reaches the tile's pin with a 1,977 ps edge, and the tile's
+port buffer ``input2002`` then takes 323 ps. The sign-off's path on the
+view ends at the pin with the same wire (656.0 ps, slew 1.972 ns), so the
+difference is the port buffer and what follows it. The tile's timing view
+gives each input port's setup and hold as one number (``setup_rising``
+and ``hold_rising``, scalar), written from ``constraints/are_tile_views.sdc``,
+which sets no transition at the inputs: the view counts the port buffer at
+an ideal edge. In the kit's SS table, a BUFx2 into 5.76 fF takes 39.4 ps at
+a 5 ps edge and 96.8 ps at a 320 ps edge, so at the slew limit the view
+reads a tile input up to about 57 ps optimistic for setup; a slower edge
+only adds delay, so its hold figures are not optimistic on that account.
+The pin is one of the 4,318 over the 320 ps limit at SS (electrical).
+
+The tiles' registers miss hold by up to 48.9 ps at FF in func mode on paths
+that enter from the top (run 40 with run 36's tile: 83.3 ps): from
+``g_tile[1].ctb_data[0]_reg`` into tile 1's input queue, with the tile's
+clock 171.7 ps later than the top register's at FF. The top's sign-off
+sees the same miss at the tile's pin, -28.5 ps on run 45's view (run 50,
+``g_tile[1].u_tile/ctb_data[0]``), and counts it among its hold misses;
+the tile's own sign-off, with 1.2 ps of hold at FF, does not see it,
+since its port budget does not carry the top's skew. In shift
 mode the setup misses are the ring chain's scan enable crossing (-1,711.2 ps
 at SS), and 176,212 endpoints stay unconstrained, the gated registers behind
 the test enable, as in run 40.

@@ -101,17 +101,24 @@ progress timed
 # registers inside the tiles, for comparison with the tile timed alone
 set tile_setup 1e30
 set tile_hold 1e30
+set tile_setup_pin ""
+set tile_hold_pin ""
 foreach pin [all_registers -data_pins] {
   if {[string match "*.u_tile/*" [get_full_name $pin]]} {
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
     if {$setup ne "" && $setup < $tile_setup} {
       set tile_setup $setup
+      set tile_setup_pin $pin
     }
     if {$hold ne "" && $hold < $tile_hold} {
       set tile_hold $hold
+      set tile_hold_pin $pin
     }
   }
+}
+if {$tile_setup_pin eq "" || $tile_hold_pin eq ""} {
+  error "no register inside a tile has a setup and a hold slack"
 }
 
 # paths
@@ -119,6 +126,12 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
   -format full_clock_expanded > $out/$run.paths.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} \
   -format full_clock_expanded > $out/$run.hold.txt
+# the worst paths that end inside a tile, with the slew at every pin, since a
+# tile's timing view gives its ports constraints that do not depend on slew
+report_checks -path_delay max -to $tile_setup_pin -fields {slew cap fanout input_pins} \
+  -format full_clock_expanded > $out/$run.tile_paths.txt
+report_checks -path_delay min -to $tile_hold_pin -fields {slew cap fanout input_pins} \
+  -format full_clock_expanded >> $out/$run.tile_paths.txt
 report_tns -max > $out/$run.slack.txt
 report_wns -max >> $out/$run.slack.txt
 report_tns -min >> $out/$run.slack.txt

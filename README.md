@@ -34,7 +34,7 @@ doc/images/are_tile_route.png.
 | top after the clock tree, SS and FF | setup and hold met | run 34, repeated by run 37: setup -112.7 ps (TNS -9,558 ps) at SS, +201.3 ps at FF; hold -155.3 ps at SS and -150.5 ps at FF after 185 hold cells, the repair stopped (RSZ-0064); 98,294 cells, 72.0% RVT, 28.0% LVT: not met | runs/top_clock_tree.rst |
 | top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage; run 29, with M2 and M3 held back more: 17,010 after ten rounds; run 37: 14,015 after ten rounds (M3 4,797, M5 4,539, M7 4,174; run 34: 14,021); run 47, with the spread input band: 6,556; setup -454.4 ps and hold -329.7 ps at SS on its wires, without repair: not met | runs/top_route.rst |
 | top detailed route | no router violations | run 47, five passes: 3,288 violations (24,361 after the first), 3,235 of them at the spine's foot, x 401 to 450 um, y 4 to 13 um; run 40 (run 37's route, one pass): 32,691: not met | runs/scan_enable.rst, runs/top_route.rst |
-| flat timing across the hierarchy | setup and hold met, and the difference from the top's own slack written down | run 47's top with run 49's tile, each tile on its own parasitics: func SS setup -644.2 ps (the top's sign-off on the tile's views -356.6 ps, same path into tile 13's cfg_seed[0]) and hold -211.4 ps; FF setup -236.7 ps and hold -225.6 ps; registers inside the tiles miss hold by 48.9 ps at FF on paths from the top, against +1.2 ps in the tile's own sign-off; shift mode leaves the gated registers untimed flat: not met | `make flat-timing`, runs/scan_enable.rst |
+| flat timing across the hierarchy | setup and hold met, and the difference from the top's own slack written down | run 51, run 47's top with run 49's tile, each tile on its own parasitics: func SS setup -644.2 ps (the top's sign-off on the tile's views -356.6 ps, same path into tile 13's cfg_seed[0]: the top's wire reaches the pin with a 1,977 ps edge, and the tile's port buffer then takes 323 ps, which the view, with its input constraints taken at an ideal edge, leaves out) and hold -211.4 ps; FF setup -236.7 ps and hold -225.6 ps; registers inside the tiles miss hold by 48.9 ps at FF on paths from the top, against +1.2 ps in the tile's own sign-off (the top's sign-off reads -28.5 ps at that pin on run 45's view); shift mode leaves the gated registers untimed flat: not met | `make flat-timing`, runs/scan_enable.rst |
 | coverage of the bench | 90% of lines and branches | 99.6% of lines (464 of 466), 97.9% of branches (232 of 237), with the flush probes of the formats test | `signoff run signoff/are_top.toml --only bench,coverage,mutants`, runs/mutants.rst |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
 | static IR drop | 0.75% tile, 2.25% top | tile: 0.30% on VDD and 0.26% on VSS (run 49); top, run 40: 2.62% on VDD at the west edge and 3.65% on VSS along the south edge, where the VSS bumps start 42 um in: not met. Run 44 (scratch, M8 at 3.2 um and M9 at 8.0 um): VDD 2.31%, over the limit only at the feed band's waypoints; VSS not measured | `signoff run signoff/are_top.toml --record`, runs/top_route.rst |
@@ -80,9 +80,12 @@ tree meets review finding R15 at FF and not at SS
 `make handoff` collects the hand-off views of both levels; its SDCs stand
 alone, one for each mode and corner, written from the final database (run
 49's tile and run 47's top).
-Flat timing across the hierarchy (`make flat-timing`) on run 47's top with
-run 49's tile reads setup -644.2 ps at SS, 288 ps worse than the top's
-sign-off on the tile's timing view along the same path into tile 13, and
+Flat timing across the hierarchy (`make flat-timing`, run 51) on run 47's
+top with run 49's tile reads setup -644.2 ps at SS, 288 ps worse than the top's
+sign-off on the tile's timing view along the same path into tile 13, where
+the top's wire, over the slew limit, gives the tile's port buffer a 1,977 ps
+edge that the view's input constraints, taken at an ideal edge, leave out
+(doc/integration.rst, Hand-off views), and
 the tiles' registers miss hold by up to 48.9 ps at FF on paths from the top,
 which the tile's own sign-off (+1.2 ps) does not see (runs/scan_enable.rst).
 The recovery ECO and the leakage report are not run.
