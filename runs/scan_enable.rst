@@ -1,7 +1,7 @@
 Scan enable in the shift mode, and hand-off constraints
 =======================================================
 
-Runs 45 to 51, on a new machine whose build cache was empty at first, with
+Runs 45 to 52, on a new machine whose build cache was empty at first, with
 ``make ... THREADS=4 are_tile_ROUTE_THREADS=12 are_top_ROUTE_THREADS=12``.
 
 * Run 45: the tile from its RTL by ``make are_tile`` (synthesis to views),
@@ -19,6 +19,7 @@ Runs 45 to 51, on a new machine whose build cache was empty at first, with
 * Run 50: the whole sign-off of run 47's top, on its final database with
   run 45's tile.
 * Run 51: flat timing of run 47's top with run 49's tile.
+* Run 52: the checks of run 47's top that run 50 did not end.
 
 Scan enable before the change
 -----------------------------
@@ -440,7 +441,9 @@ copies of run 47's top and run 45's tile (the views that run 47 was routed
 and finished on), so that run 49's tile build could not change its inputs.
 The top's GDS was streamed first by the GDS rule's own command
 (``flow/gds.py``, one minute). The top's pending rows were those of run 40.
-The checks that had ended when this was written::
+The run was stopped with the session after its drc check, which ended
+12,364 s in, while the func SS timing audit was running, so it wrote no
+report and no record; run 52 ran the checks that it had not ended. The checks that had ended::
 
     PASS  lock, size, design, structure, equiv, coverage, rtl, bench, gatesim,
           crossings, mutants, placement, grid, parasitics, corners, power
@@ -478,7 +481,7 @@ The checks that had ended when this was written::
      - 205
    * - judged DRC markers
      - 4,339 in 24 rules
-     - 474 in the 12 rules that the log lists, and one more rule, 13 in all
+     - 489 in 13 rules, x 406 to 454 um, y 4 to 13 um
 
 In shift mode the only setup misses are the ring chain's 147 flops; every
 other scan enable pin meets setup and hold. The ring chain's crossing reads
@@ -495,9 +498,13 @@ The slew misses are on the same registers as in run 40: the result mid-way
 registers of column 10 and the feed registers of tiles 10 and 13. In run
 47's final netlist the worst pin's net, ``tile_res_data[674]``, runs from
 tile 10's ``res_data[34]`` pin to the register with no buffer between; its
-wire has not been read. All 474 listed DRC markers lie between
-x 406 and 454 um and y 4 and 13 um, the spine's foot, where the router left
-3,235 of its 3,288 violations.
+wire has not been read. The log lists 12 of the 13 judged DRC
+rules, with 474 markers, and counts 527,068 markers in the 21 rules that
+stock blocks break too. The deck's marker list (``drc/violations.txt``)
+holds 527,557, so the 13 judged rules hold 489; the one that the log leaves
+out is V6 spacing (``V6.S.1-2-3``), with 15. All 489 lie between x 406 and
+454 um and y 4 and 13 um, the spine's foot, where the router left 3,235 of
+its 3,288 violations.
 
 Run 51, flat timing with run 49's tile
 --------------------------------------
@@ -572,3 +579,49 @@ since its port budget does not carry the top's skew. In shift
 mode the setup misses are the ring chain's scan enable crossing (-1,711.2 ps
 at SS), and 176,212 endpoints stay unconstrained, the gated registers behind
 the test enable, as in run 40.
+
+Run 52, the checks that run 50 did not end
+------------------------------------------
+
+In the same clone and build folder as run 50, two runs of the sign-off
+command, each with its own ``--out``:
+
+* ``signoff run signoff/are_top.toml --only routing,ir,clocks,sdc,constrained,exceptions -j 4 --record --out build/signoff/top_rest``
+* ``signoff run signoff/are_top.toml --only routing,ir -j 2 --out build/signoff/top_rest2``,
+  started 1 h 31 min later, when the first run was in its timing audits and
+  had not begun routing or ir.
+
+Routing and ir come from the second run::
+
+    OPEN  ir           0 of 2 items passed, 3998 s
+            fail drop/VDD: 2.4581 % (at most 2.25), 17.2 mV at _34758_ (13.824, 363.15)
+            fail drop/VSS: 3.2093 % (at most 2.25), 22.5 mV at clkbuf_5_15__f_clk_band (428.922, 7.02)
+    OPEN  routing      4 of 38 items passed, 8267 s
+    figures: wire_length_um=3.443e+06
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 40
+     - run 47 (run 52)
+   * - static drop, VDD
+     - 2.62%, 2,707 nodes over
+     - 2.46%, 1,624 nodes over, nine in ten within 16 um of the west edge
+       between y 294 and 464 um
+   * - static drop, VSS
+     - 3.65%, 45,035 nodes over
+     - 3.21%, 16,070 nodes over, along the south edge between x 288 and
+       494 um, within 18 um of it
+   * - route rule markers
+     - 26,003 in 40 of 44 rules
+     - 3,892 in 33 rules, 3,283 of them at the spine's foot (x 400 to 455 um,
+       y below 14 um) and 605 against a tile's edge; 730 shorts, no opens
+   * - wire
+     - 3,439,320 um
+     - 3,443,016 um, 1,099,312 vias
+
+The node counts and places were read from the check's voltage files
+(``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``, 6,040,739 nodes each) with
+the limit at 2.25% of 0.7 V; the marker counts from ``routing/violations.txt``,
+every line of which gives a rule, the nets and a place.

@@ -33,11 +33,11 @@ doc/images/are_tile_route.png.
 | top clock tree, SS and FF | port registers within 30 ps of the mean arrival | run 34, repeated by run 37: met at FF (input band -19.6 to +14.7 ps, west band -16.0 to +3.4 ps); not met at SS (input band -3.3 to +48.0 ps, 1,982 of 8,487 beyond 30 ps; west band -50.0 to -23.5 ps, 872 of 1,035 beyond); register mean 1,190.1 ps at SS, 646.1 ps at FF; tile pins 759.9 to 872.9 ps at SS (run 30: 481.9 to 687.5 ps) | runs/top_clock_tree.rst, `make are_top-clock-report` |
 | top after the clock tree, SS and FF | setup and hold met | run 34, repeated by run 37: setup -112.7 ps (TNS -9,558 ps) at SS, +201.3 ps at FF; hold -155.3 ps at SS and -150.5 ps at FF after 185 hold cells, the repair stopped (RSZ-0064); 98,294 cells, 72.0% RVT, 28.0% LVT: not met | runs/top_clock_tree.rst |
 | top global route | no overflow | run 25: 5,539 after 30 rounds of rip-up in the route stage; run 29, with M2 and M3 held back more: 17,010 after ten rounds; run 37: 14,015 after ten rounds (M3 4,797, M5 4,539, M7 4,174; run 34: 14,021); run 47, with the spread input band: 6,556; setup -454.4 ps and hold -329.7 ps at SS on its wires, without repair: not met | runs/top_route.rst |
-| top detailed route | no router violations | run 47, five passes: 3,288 violations (24,361 after the first), 3,235 of them at the spine's foot, x 401 to 450 um, y 4 to 13 um; run 40 (run 37's route, one pass): 32,691: not met | runs/scan_enable.rst, runs/top_route.rst |
+| top detailed route | no router violations | run 47, five passes: 3,288 violations (24,361 after the first), 3,235 of them at the spine's foot, x 401 to 450 um, y 4 to 13 um; the sign-off's routing check on it (run 52): 3,892 markers in 33 rules, 3,283 at the spine's foot, 730 shorts, no opens; run 40 (run 37's route, one pass): 32,691: not met | runs/scan_enable.rst, runs/top_route.rst |
 | flat timing across the hierarchy | setup and hold met, and the difference from the top's own slack written down | run 51, run 47's top with run 49's tile, each tile on its own parasitics: func SS setup -644.2 ps (the top's sign-off on the tile's views -356.6 ps, same path into tile 13's cfg_seed[0]: the top's wire reaches the pin with a 1,977 ps edge, and the tile's port buffer then takes 323 ps, which the view, with its input constraints taken at an ideal edge, leaves out) and hold -211.4 ps; FF setup -236.7 ps and hold -225.6 ps; registers inside the tiles miss hold by 48.9 ps at FF on paths from the top, against +1.2 ps in the tile's own sign-off (the top's sign-off reads -28.5 ps at that pin on run 45's view); shift mode leaves the gated registers untimed flat: not met | `make flat-timing`, runs/scan_enable.rst |
 | coverage of the bench | 90% of lines and branches | 99.6% of lines (464 of 466), 97.9% of branches (232 of 237), with the flush probes of the formats test | `signoff run signoff/are_top.toml --only bench,coverage,mutants`, runs/mutants.rst |
 | RVT share after recovery | at least 35% | not run (the recovery ECO follows closure) | |
-| static IR drop | 0.75% tile, 2.25% top | tile: 0.30% on VDD and 0.26% on VSS (run 49); top, run 40: 2.62% on VDD at the west edge and 3.65% on VSS along the south edge, where the VSS bumps start 42 um in: not met. Run 44 (scratch, M8 at 3.2 um and M9 at 8.0 um): VDD 2.31%, over the limit only at the feed band's waypoints; VSS not measured | `signoff run signoff/are_top.toml --record`, runs/top_route.rst |
+| static IR drop | 0.75% tile, 2.25% top | tile: 0.30% on VDD and 0.26% on VSS (run 49); top, run 52 on run 47: 2.46% on VDD at the west edge (1,624 nodes over) and 3.21% on VSS along the south edge (16,070 nodes over), where the VSS bumps start 42 um in (run 40: 2.62% and 3.65%): not met. Run 44 (scratch, M8 at 3.2 um and M9 at 8.0 um): VDD 2.31%, over the limit only at the feed band's waypoints; VSS not measured | `signoff run signoff/are_top.toml --only ir`, runs/scan_enable.rst, runs/top_route.rst |
 | tile route | no router violations | run 49, the tile rebuilt from its RTL with scan enable in its hold repair: 0 after 10 passes; its ECO (33 swaps) and final stage: WNS +4.9 ps at SS on the extracted wires, hold +0.8 ps at FF | runs/scan_enable.rst |
 | scan enable in the shift mode, SS and FF | setup and hold met at every scan enable pin of both levels | tile, run 49 sign-off: met, setup +7,377.8 ps at SS; hold +27.7 ps at SS and +10.8 ps at FF on the final database; top, run 47's final database: setup +6,387.3 ps and hold +214.0 ps at SS, +104.4 ps at FF at the core flops and tiles; the ring chain's 147 flops, a crossing, -1,713.4 ps against the 1 ns bound at SS and -862.0 ps at FF in run 50's sign-off, 1,321.0 ps of it at SS the reference register's clock arrival that the port delay carries: not met | runs/scan_enable.rst, `scripts/scan_enable_report.tcl` |
 | routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 49, whole sign-off: SIGNOFF PASS, 26 checks pass, setup +4.3 ps at SS, hold +1.2 ps at FF; top, run 50, the whole sign-off of run 47, not ended at this commit: 16 checks pass; lvs (205 shorts), slack (-356.6 ps setup and -214.8 ps hold at SS, the ring chain's scan enable crossing -1,713.4 ps), electrical (4,318 pins over the slew limit at SS) and drc (13 judged rules at the spine's foot) are open, each in signoff/pending; routing, ir and clocks had not ended, and their rows keep run 40's figures | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/scan_enable.rst |
