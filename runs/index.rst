@@ -516,7 +516,7 @@ the stage that measures them.
      - -104,800 func SS
      - -214.8 SS, -225.7 FF; scan enable to the ring chain -1,713.4 SS (crossing)
      - not run
-     - 205 shorts (lvs); 13 judged DRC rules at the spine's foot; routing, ir and clocks not ended when recorded
+     - 205 shorts (lvs); 489 markers in 13 judged DRC rules at the spine's foot; stopped with the session after drc, the rest in run 52
      - not recorded
      - :doc:`scan_enable`
    * - 51
@@ -527,6 +527,16 @@ the stage that measures them.
      - -211.4 SS, -225.6 FF; tile registers -48.9 FF from the top
      - not run
      - not run
+     - not recorded
+     - :doc:`scan_enable`
+   * - 52
+     - are_top
+     - the checks of run 47's sign-off that run 50 did not end (routing, ir, clocks, sdc, constrained, exceptions), by two ``--only`` runs in run 50's clone
+     - not run
+     - not run
+     - not run
+     - not run
+     - routing: 3,892 markers in 33 rules, 3,283 at the spine's foot, 730 shorts, no opens; ir 2.46% VDD, 3.21% VSS; clocks open; sdc, constrained, exceptions pass
      - not recorded
      - :doc:`scan_enable`
 

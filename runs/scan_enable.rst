@@ -319,8 +319,7 @@ The ring chain's crossing reads -1,716.17 ps there, as with the mode's own
 SDC and the helper. The misses on the functional ports are the top's open
 slack.
 
-The top's whole sign-off was not run on run 47, so the top's rows in
-signoff/pending still give run 40's figures. The picture in
+The top's sign-off on run 47 is runs 50 and 52 below. The picture in
 doc/images/are_top_route.png is run 47's routed top.
 
 Run 49
@@ -625,3 +624,34 @@ The node counts and places were read from the check's voltage files
 (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``, 6,040,739 nodes each) with
 the limit at 2.25% of 0.7 V; the marker counts from ``routing/violations.txt``,
 every line of which gives a rule, the nets and a place.
+
+The first run's timing checks ended 4 h 32 min in; it was then stopped,
+since routing and ir, which it had left until last, had already ended in
+the second run. It wrote no record, so the top's rows of runs/signoff.csv
+are still run 40's::
+
+    PASS  exceptions   3 of 3 items passed, 16311 s
+    OPEN  clocks       11 of 16 items passed, 16311 s
+            fail port_skew/func/SS/clk: 0.15097 ns (at most 0.05), g_tile[11].input_data[278]_reg/CLK at 1.39, mean 1.239; 869 of 9654 port registers over
+            fail slew/func/TT: 367.64 ps (at most 60), g_tile[13].u_rsd_mem.read_pending_reg/CLK; 117 of 16721 pins over
+            fail port_skew/func/TT/clk: 0.12035 ns (at most 0.05), ...; 1806 of 9654 port registers over
+            fail port_skew/func/FF/clk: 0.099789 ns (at most 0.05), ...; 2319 of 9654 port registers over
+            fail slew/shift/TT: 367.64 ps (at most 60), g_tile[13].u_rsd_mem.read_pending_reg/CLK; 117 of 16721 pins over
+    PASS  constrained  19 of 19 items passed, 16312 s
+            note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+    PASS  sdc          23 of 23 items passed, 16318 s
+
+The SDC checks pass on the routed top, in both modes. The port registers
+are closer to the mean arrival than in run 40 (234.1 ps at SS, 5,446 over),
+and fewer clock pins are over the slew limit at TT (run 40: 133), but the
+worst slew is higher: 367.6 ps at a residual memory register of tile 13,
+against 169.7 ps in run 40.
+
+With runs 50 and 52, every check of the top's sign-off has a result on run
+47: 19 pass (lock, size, design, structure, equiv, coverage, rtl, bench,
+gatesim, crossings, mutants, placement, grid, parasitics, corners, power,
+exceptions, constrained and sdc) and seven are open,
+each with its row in signoff/pending: lvs, slack, electrical, drc, routing,
+ir and clocks. These are two runs' results taken together, not one
+sign-off, and the top is not signed off.
+

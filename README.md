@@ -40,7 +40,7 @@ doc/images/are_tile_route.png.
 | static IR drop | 0.75% tile, 2.25% top | tile: 0.30% on VDD and 0.26% on VSS (run 49); top, run 52 on run 47: 2.46% on VDD at the west edge (1,624 nodes over) and 3.21% on VSS along the south edge (16,070 nodes over), where the VSS bumps start 42 um in (run 40: 2.62% and 3.65%): not met. Run 44 (scratch, M8 at 3.2 um and M9 at 8.0 um): VDD 2.31%, over the limit only at the feed band's waypoints; VSS not measured | `signoff run signoff/are_top.toml --only ir`, runs/scan_enable.rst, runs/top_route.rst |
 | tile route | no router violations | run 49, the tile rebuilt from its RTL with scan enable in its hold repair: 0 after 10 passes; its ECO (33 swaps) and final stage: WNS +4.9 ps at SS on the extracted wires, hold +0.8 ps at FF | runs/scan_enable.rst |
 | scan enable in the shift mode, SS and FF | setup and hold met at every scan enable pin of both levels | tile, run 49 sign-off: met, setup +7,377.8 ps at SS; hold +27.7 ps at SS and +10.8 ps at FF on the final database; top, run 47's final database: setup +6,387.3 ps and hold +214.0 ps at SS, +104.4 ps at FF at the core flops and tiles; the ring chain's 147 flops, a crossing, -1,713.4 ps against the 1 ns bound at SS and -862.0 ps at FF in run 50's sign-off, 1,321.0 ps of it at SS the reference register's clock arrival that the port delay carries: not met | runs/scan_enable.rst, `scripts/scan_enable_report.tcl` |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 49, whole sign-off: SIGNOFF PASS, 26 checks pass, setup +4.3 ps at SS, hold +1.2 ps at FF; top, run 50, the whole sign-off of run 47, not ended at this commit: 16 checks pass; lvs (205 shorts), slack (-356.6 ps setup and -214.8 ps hold at SS, the ring chain's scan enable crossing -1,713.4 ps), electrical (4,318 pins over the slew limit at SS) and drc (13 judged rules at the spine's foot) are open, each in signoff/pending; routing, ir and clocks had not ended, and their rows keep run 40's figures | `signoff run LEVEL.toml --record`, runs/signoff.csv, runs/scan_enable.rst |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at every level | tile, run 49, whole sign-off: SIGNOFF PASS, 26 checks pass, setup +4.3 ps at SS, hold +1.2 ps at FF; top, run 47: its whole sign-off (run 50) was stopped with the session after its drc check, and run 52 ran the checks that it had not ended; taken together, 19 of 26 checks pass (sdc, constrained and exceptions among them) and 7 are open, each in signoff/pending: lvs (205 shorts), slack (-356.6 ps setup and -214.8 ps hold at SS, the ring chain's scan enable crossing -1,713.4 ps), electrical (4,318 pins over the slew limit at SS), drc (489 markers in 13 judged rules at the spine's foot), routing (3,892 markers, 730 shorts), ir (2.46% VDD, 3.21% VSS) and clocks (port registers up to 151.0 ps off the mean at SS, clock slew 367.6 ps at TT); no run wrote the record, so the top's rows of runs/signoff.csv are run 40's: not met | `signoff run LEVEL.toml --record`, `--only`, runs/signoff.csv, runs/scan_enable.rst |
 
 ## State
 
@@ -74,7 +74,12 @@ and -225.6 ps at FF on the extracted wires. In shift mode the ring chain's
 147 flops take scan enable as a crossing under the 1 ns bound, which counts
 the reference register's clock arrival that the port delay carries, so no
 layout of the top meets it while the core clock's insertion delay is above
-1 ns (-1,713.4 ps at SS). signoff/pending lists the open checks. The top's
+1 ns (-1,713.4 ps at SS). Every check of the top's sign-off has a result
+on run 47, from run 50 and from run 52's runs of the checks that run 50 had
+not ended: 19 pass and 7 are open (lvs, slack, electrical, drc, routing, ir,
+clocks), and signoff/pending lists them. The committed flow places the ring
+clock's scan enable flops on a branch of their own (commit 88166a7), after
+run 47 was placed; no top of that flow has been routed. The top's
 tree meets review finding R15 at FF and not at SS
 (runs/top_clock_tree.rst).
 `make handoff` collects the hand-off views of both levels; its SDCs stand
