@@ -42,7 +42,8 @@ NEGATIVE_OUT := build/checks_negative
 NEGATIVE_TILE ?= build/are_tile/4_place.odb
 NEGATIVE_TOP ?= build/are_top/4_place.odb
 
-negative_checks := $(addprefix negative-,vt-census reset-x scan-flush floorplan-outline floorplan-taps floorplan-channels)
+negative_checks := $(addprefix negative-,vt-census reset-x reset-x-status scan-flush floorplan-outline floorplan-taps \
+  floorplan-channels)
 
 checks-negative: $(negative_checks)
 	@echo "checks-negative: PASS, every check failed on its bad input"
@@ -72,6 +73,18 @@ negative-reset-x: $(NEGATIVE_OUT)/are_port_ctrl.v
 negative-reset-x: check = $(MAKE) --no-print-directory reset-x CHECKS_OUT=$(NEGATIVE_OUT) \
   RESET_X_REPLACE=$(NEGATIVE_OUT)/are_port_ctrl.v
 negative-reset-x: failure = ^reset-x: FAIL ctb[0-7]_credit is unknown
+
+# the register block with the reset of status made empty, from the RTL: only
+# a register read shows the unknown bits
+$(NEGATIVE_OUT)/status/are_cfg.v: rtl/are_cfg.v
+	@mkdir -p $(@D)
+	grep -q "^ *status <= 2'b00;$$" $< || { echo "checks-negative: no status reset in $<"; exit 1; }
+	sed "s/^\( *\)status <= 2'b00;$$/\1;/" $< > $@
+
+negative-reset-x-status: $(NEGATIVE_OUT)/status/are_cfg.v
+negative-reset-x-status: check = $(MAKE) --no-print-directory reset-x CHECKS_OUT=$(NEGATIVE_OUT)/status \
+  RESET_X_REPLACE=$(NEGATIVE_OUT)/status/are_cfg.v
+negative-reset-x-status: failure = ^reset-x: FAIL ring_out_data is unknown at .*, after power-up$$
 
 negative-scan-flush: $(NEGATIVE_OUT)/are_tile_scan_enable_cut.odb
 negative-scan-flush: check = $(MAKE) --no-print-directory scan-flush-are_tile CHECKS_OUT=$(NEGATIVE_OUT) \

@@ -254,6 +254,38 @@ The top's four survivors are all answered by proofs and none has a test.
 On the tile, 99 and 111 remain survivors of the check because its bench
 sees the tile only through the top.
 
+Status reset
+~~~~~~~~~~~~
+
+The check's draw does not hold the lost reset of ``status`` in
+``are_cfg`` (the statement ``status <= 2'b00;`` under ``rst`` made empty).
+Verilator starts the bench from zeros, so the bits are wrong only once a
+core reset meets a status bit that is set. ``core_reset`` now ends with
+such a reset: 20 chunks of the reserved format and 10 with mismatched slots
+set both bits, ``STATUS`` reads 3, ``rst_n`` is low for 12 cycles with no
+traffic in flight, and ``STATUS`` must then read 0 with the other registers
+at the model's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sources
+     - ``signoff run signoff/are_top.toml --only bench``
+     - ``make reset-x``
+   * - RTL
+     - 11 runs pass (10.7 s of simulation)
+     - ``reset-x: PASS``
+   * - copy of the RTL with the empty ``status`` reset
+     - ``core_reset`` fails: ``register 04 read 00000003, expected
+       00000000``; the other 10 runs pass
+     - ``reset-x: FAIL ring_out_data is unknown at 407.0 ns, cycle 407,
+       after power-up``
+
+The four-state reset simulation reads every register after power-up and
+after a core reset (:doc:`own_checks`), and finds the same fault from
+power-up, where the bits start unknown. The mutant check was not run again
+for this change; its draw comes from the RTL, which did not change.
+
 Not checked: gate-level simulation was not run for this change. The model
 of the top's paths is written by hand and no tool compares it with
 ``rtl/are_top.v``. The SAT proof for survivor 7 and the earlier proof for

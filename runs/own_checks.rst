@@ -17,6 +17,10 @@ The bad inputs are the following:
 * ``are_port_ctrl.v`` stands in for the port controller of the RTL, with the
   reset of ``tail_count`` removed; make writes it from the RTL with sed. The queue count stays unknown, and so do
   the credits that the ports return.
+* ``status/are_cfg.v`` stands in for the register block, with the reset of
+  ``status`` made an empty statement; make writes it from the RTL with sed.
+  The status bits stay unknown from power-up, and only the answer to a
+  register read carries them to a port.
 * ``are_tile_scan_enable_cut.tcl`` moves the scan enable of the first scan
   flop by name (``gen_lane[0].u_lane.gen_stage_gate[0].u_gate.enable_reg``,
   on chain 1) to an undriven net. The chain still traces from ``scan_in`` to
@@ -49,6 +53,12 @@ The bad inputs are the following:
      - yes
      - ``reset-x: PASS, every control output known after power-up, a core
        reset and a ring reset``
+   * - reset simulation, register reads
+     - ``are_cfg.v`` without the reset of ``status``
+     - ``reset-x: FAIL ring_out_data is unknown at 407.0 ns, cycle 407,
+       after power-up``, then ``reset-x: FAIL, 21 failure lines``
+     - yes
+     - ``reset-x: PASS``, as above, with 1,176 cycles checked
    * - scan flush, tile
      - placed tile, one scan enable cut
      - chain 1 ``output settles at 0, expected 1``, then ``scan flush:
@@ -79,6 +89,14 @@ The bad inputs are the following:
 The real inputs were checked with ``make vt-census-are_tile
 vt-census-are_top reset-x scan-flush-are_tile THREADS=4`` (3 min 13 s) and
 with the floorplan script run directly on each level's placed database.
+
+The reset simulation reads each register (``REUSE_DIST``, ``NAN_COUNT``,
+``OVF_COUNT`` and ``STATUS``) over the ring after power-up and after the
+core reset, and the data of every answer is among the outputs it checks.
+``make negative-reset-x`` and ``make negative-reset-x-status`` ran the two
+bad inputs of the reset simulation (1 min 42 s and 41 s), and ``make
+reset-x`` passed on the RTL in 37 s. The other bad inputs were not run
+again with these reads.
 
 On the real placed top the floorplan script first failed its keep-out
 check, which then counted every row shorter than 14 um: the 1,800 rows of

@@ -2310,7 +2310,27 @@ module are_top_tb;
     check_full_rate(60, 159, "traffic after the last reset");
     stop_traffic();
     check_registers();
+    status_through_reset();
     note($sformatf("start-up credits came %0d to %0d cycles after rst_n rose", startup_offset_min, startup_offset_max));
+  endtask
+
+  // traffic sets both status bits, and a core reset with no traffic in flight clears them
+  task automatic status_through_reset();
+    factory.fixed_fmt = RESERVED;
+    run_chunks(20);
+    factory.fixed_fmt = BF16;
+    factory.mode = GEN_FORMATS;
+    factory.mismatch_percent = 100;
+    run_chunks(10);
+    factory.mismatch_percent = 0;
+    factory.mode = GEN_RANDOM;
+    reg_expect(STATUS, 32'h3);
+    set_rst_n(1'b0, rand_unit() * period_ns);
+    repeat (12) @(posedge clk);
+    set_rst_n(1'b1, rand_unit() * period_ns);
+    wait_engine_running();
+    reg_expect(STATUS, 32'h0);
+    check_registers();
   endtask
 
   task automatic test_reset_read();

@@ -7,6 +7,7 @@ module reset_x_tb;
   localparam RING_RESET_CYCLES = 3;
   localparam RING_TRIES = 64;
   localparam REUSE_DIST = 8'h01;
+  localparam STATUS = 8'h04;
 
   // clocks, resets, test pins
   reg         clk;
@@ -255,8 +256,10 @@ module reset_x_tb;
     end
   endtask
 
-  // ring master: a read of REUSE_DIST, repeated until it is answered done
+  // ring master: a read of read_addr, repeated until it is answered done;
+  // the data of every answer is among the checked outputs
   reg ring_done;
+  reg [7:0] read_addr;
 
   task ring_read;
     integer tries;
@@ -270,7 +273,7 @@ module reset_x_tb;
         ring_in_hop <= 4'd0;
         ring_in_status <= 2'd0;
         ring_in_write <= 1'b0;
-        ring_in_addr <= REUSE_DIST;
+        ring_in_addr <= read_addr;
         ring_in_data <= 32'd0;
         @(negedge ring_clk);
         ring_in_valid <= 1'b0;
@@ -290,8 +293,17 @@ module reset_x_tb;
       ring_read;
       if (!ring_done) begin
         errors = errors + 1;
-        $display("RESET-X FAIL ring read of REUSE_DIST never answered done, %0s", phase);
+        $display("RESET-X FAIL ring read of %02h never answered done, %0s", read_addr, phase);
       end
+    end
+  endtask
+
+  // each register, REUSE_DIST up to STATUS, read to its answer
+  task read_registers;
+    begin
+      for (read_addr = REUSE_DIST; read_addr <= STATUS; read_addr = read_addr + 1)
+        ring_read_expect_done;
+      read_addr = REUSE_DIST;
     end
   endtask
 
@@ -342,6 +354,7 @@ module reset_x_tb;
     ring_in_write = 1'b0;
     ring_in_addr = 8'd0;
     ring_in_data = 32'd0;
+    read_addr = REUSE_DIST;
 
     // power-up: both resets low, the ring's for more than three ring cycles
     // before the core's ends
@@ -353,7 +366,7 @@ module reset_x_tb;
     ring_rst_n = 1'b1;
     ring_check = 1'b1;
     send_chunks(CHUNKS);
-    ring_read_expect_done;
+    read_registers;
     wait_sent;
 
     // core reset alone, in mid-traffic
@@ -362,7 +375,7 @@ module reset_x_tb;
     repeat (20) @(negedge clk);
     core_reset;
     to_send = sent + CHUNKS;
-    ring_read_expect_done;
+    read_registers;
     wait_sent;
 
     // ring reset alone, during a ring access and traffic
