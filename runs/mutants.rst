@@ -283,8 +283,11 @@ at the model's values.
 
 The four-state reset simulation reads every register after power-up and
 after a core reset (:doc:`own_checks`), and finds the same fault from
-power-up, where the bits start unknown. The mutant check was not run again
-for this change; its draw comes from the RTL, which did not change.
+power-up, where the bits start unknown. With these tests, ``.ci/run`` on a
+clean clone at commit 0bed80f passed (34 min): the top's check caught 28 of
+30 and 18 of 20 with survivors 7, 10, 105 and 107 as before, coverage
+stayed at 464 of 466 lines and 232 of 237 branches, and ``reset-x`` passed
+with 1,176 cycles checked.
 
 Not checked: gate-level simulation was not run for this change. The model
 of the top's paths is written by hand and no tool compares it with
